@@ -115,7 +115,8 @@ address    name         access  reset    fields
 0x03       XFER_STATUS  R       0x00     [0] COMMIT_BUSY, [1] SNAPSHOT_BUSY,
                                          [2] SAMPLE_RESET (sample domain in reset)
 0x04       LOOP_CTRL    RW      0x00     [0] HOLD, [1] OVR_HOLD, [2] SQ_HOLD,
-                                         [7:3] reserved
+                                         [7:3] reserved in the base revision,
+                                         HOP_HOLD in the ECO revision
 0x05       LOOP_GAIN    RW      0xA4     [3:0] K1, [7:4] K2
 0x06-0x07  HOP_THR      RW      0xFFFF   step above which a sample is a hop
 0x08-0x09  SQUELCH      RW      0x0000   magnitude below which SQ_HOLD holds

@@ -397,6 +397,44 @@ gate is open and every SRAM bank is deselected. ``scan_en`` selects scan
 shift on the eight chains that the flow stitches between ``scan_in[k]``
 and ``scan_out[k]``. In the RTL ``scan_out`` is tied low.
 
+Hop hold (ECO revision)
+-----------------------
+
+The ECO revision adds one function after netlist freeze. After a
+frequency-edge event that saw a hop, the tracking loop holds fe and d for
+a programmed number of valid samples, so that it does not pull on the hop
+transient. The count HOP_HOLD (0 to 31) is LOOP_CTRL bits 7 to 3, which
+are reserved in the base revision. Everything else is as in the base.
+
+* The start condition in cycle t is that some unit u has its fire register
+  set, its enable set and its hop flag set: the S16 cycle of the sample
+  that completed a frequency-edge qualification during which a hop was
+  seen (DR-8). Only frequency-edge units set the hop flag. TRIG_MASK does
+  not take part.
+* The start is registered (``hop_start_q``, 1 in cycle t + 1). In cycle
+  t + 1 the hold counter (``hop_count_q``, 5 bits) is loaded with the
+  committed HOP_HOLD, and holds that value from cycle t + 2.
+* In every other cycle, a nonzero counter decrements by one when the
+  sample in S11 is valid, and keeps its value otherwise.
+* The hold term is ``hop_count_q`` != 0. It is ORed into the input of
+  ``loop_hold_q`` beside the base terms, so the first held sample is the
+  one in S11 in cycle t + 2 and exactly HOP_HOLD valid samples are held.
+  The residual phase r keeps accumulating as in the base.
+* A start during a hold reloads the counter with HOP_HOLD, so the hold
+  ends HOP_HOLD valid samples after the last start.
+* With HOP_HOLD = 0 the counter stays 0 and the revision behaves exactly
+  as the base, bit for bit and cycle for cycle.
+* A COMMIT that changes HOP_HOLD during a hold leaves the running count
+  alone. The new value is used from the next start.
+* ``rst_n`` clears ``hop_start_q`` and ``hop_count_q``, so a sample reset
+  ends a hold. ``ring_rst_n`` alone leaves the committed HOP_HOLD and a
+  running hold unchanged. Both resets together return HOP_HOLD to 0.
+
+The ECO adds 10 ``ring_clk`` flip-flops (the working copy and the COMMIT
+transfer register of the field) and 11 ``clk`` flip-flops (the committed
+field, the start register and the counter). The loop's hold multiplexer is
+unchanged, since its only select is still ``loop_hold_q``.
+
 Timing budget
 -------------
 
