@@ -407,7 +407,7 @@ transient. The count HOP_HOLD (0 to 31) is LOOP_CTRL bits 7 to 3, which
 are reserved in the base revision. Everything else is as in the base.
 
 * The start condition in cycle t is that some unit u has its fire register
-  set, its enable set and its hop flag set: the S16 cycle of the sample
+  set, its enable set and its hop flag set: the S15 cycle of the sample
   that completed a frequency-edge qualification during which a hop was
   seen (DR-8). Only frequency-edge units set the hop flag. TRIG_MASK does
   not take part.
@@ -415,11 +415,15 @@ are reserved in the base revision. Everything else is as in the base.
   t + 1 the hold counter (``hop_count_q``, 5 bits) is loaded with the
   committed HOP_HOLD, and holds that value from cycle t + 2.
 * In every other cycle, a nonzero counter decrements by one when the
-  sample in S11 is valid, and keeps its value otherwise.
+  sample whose hold bit is formed in that cycle is valid, and keeps its
+  value otherwise. That sample is the one in S10, which enters S11 with
+  its hold bit at the end of the cycle.
 * The hold term is ``hop_count_q`` != 0. It is ORed into the input of
   ``loop_hold_q`` beside the base terms, so the first held sample is the
-  one in S11 in cycle t + 2 and exactly HOP_HOLD valid samples are held.
-  The residual phase r keeps accumulating as in the base.
+  one in S10 in cycle t + 2 (in S11, with ``loop_hold_q`` set, in cycle
+  t + 3). Exactly HOP_HOLD valid samples are held, however many cycles
+  without a valid sample fall between them. The residual phase r keeps
+  accumulating as in the base.
 * A start during a hold reloads the counter with HOP_HOLD, so the hold
   ends HOP_HOLD valid samples after the last start.
 * With HOP_HOLD = 0 the counter stays 0 and the revision behaves exactly

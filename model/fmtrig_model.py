@@ -18,6 +18,8 @@ IDLE, FILLING, ARMED, POST, DONE = range(5)
 
 TYPE_EDGE, TYPE_HOP, TYPE_PHASE, TYPE_RESERVED = range(4)
 
+REVISIONS = ("base", "eco")
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -62,6 +64,7 @@ class Settings:
     trig_mask: int = 0x0FFF
     post: int = 0
     units: list = None
+    hop_hold: int = 0
 
 
 class RegisterFile:
@@ -82,8 +85,17 @@ class RegisterFile:
     UNIT_MASKS = (0x3F, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF)
     UNIT_RESET = (0x00, 0x00, 0x80, 0xFF, 0x7F, 0x00, 0x00, 0x01, 0x00)
 
-    def __init__(self, num_units):
+    # LOOP_CTRL bits 7 to 3 hold HOP_HOLD in the ECO revision
+    ECO_GLOBAL_MASKS = {0x04: 0xFF}
+
+    def __init__(self, num_units, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
         self.num_units = num_units
+        self.revision = revision
+        self.global_masks = dict(self.GLOBAL_MASKS)
+        if revision == "eco":
+            self.global_masks.update(self.ECO_GLOBAL_MASKS)
         self.reset()
 
     def reset(self):
@@ -94,8 +106,8 @@ class RegisterFile:
         self.status = {}
 
     def _mask(self, address):
-        if address in self.GLOBAL_MASKS:
-            return self.GLOBAL_MASKS[address]
+        if address in self.global_masks:
+            return self.global_masks[address]
         unit, offset = divmod(address - 0x40, 16)
         if address >= 0x40 and unit < self.num_units and offset <= 8:
             return self.UNIT_MASKS[offset]
@@ -146,7 +158,8 @@ class RegisterFile:
             squelch=self.word(0x08),
             trig_mask=self.word(0x0A),
             post=self.word(0x0C),
-            units=units)
+            units=units,
+            hop_hold=loop_ctrl >> 3)
 
     def load_status(self, snapshot):
         self.status = {}
@@ -258,6 +271,41 @@ class TrackLoop:
             if sample.hop:
                 self.coverage["hop"] += 1
         sample.r = self.r
+
+
+class HopHold:
+    """Hold counter of the ECO revision. A start in one cycle loads the
+    counter in the next, and the counter holds the loop for as many valid
+    samples as it was loaded with."""
+
+    def __init__(self):
+        self.coverage = collections.Counter()
+        self.clear()
+
+    def clear(self):
+        self.start_q = 0
+        self.count_q = 0
+
+    # The sample is the one in S10 whose hold bit is formed in this cycle
+    def clock(self, start, event, sample, settings):
+        hold = int(self.count_q != 0)
+        if hold and sample.valid and not sample.hold:
+            self.coverage["held_by_hop"] += 1
+        if hold and event:
+            self.coverage["event_during_hold"] += 1
+        if self.start_q:
+            if self.count_q:
+                self.coverage["restart"] += 1
+            self.coverage["start"] += 1
+            if settings.hop_hold == 0:
+                self.coverage["start_count_0"] += 1
+            self.count_q = settings.hop_hold
+        elif self.count_q and sample.valid:
+            self.count_q -= 1
+            if self.count_q == 0:
+                self.coverage["hold_end"] += 1
+        self.start_q = int(start)
+        sample.hold = int(sample.hold or hold)
 
 
 class TrigUnit:
@@ -533,12 +581,14 @@ class Readout:
 # TOP
 
 class Fmtrig:
-    def __init__(self, num_units=NUM_UNITS, credit_lag=0, start_delay=0):
+    def __init__(self, num_units=NUM_UNITS, credit_lag=0, start_delay=0, revision="base"):
         self.num_units = num_units
-        self.registers = RegisterFile(num_units)
+        self.revision = revision
+        self.registers = RegisterFile(num_units, revision)
         self.settings = self.registers.settings()
         self.freq_diff = FreqDiff()
         self.track_loop = TrackLoop()
+        self.hop_hold = HopHold() if revision == "eco" else None
         self.units = [TrigUnit(u) for u in range(num_units)]
         self.reporter = EventReporter(num_units)
         self.capture = CaptureCtrl()
@@ -554,6 +604,10 @@ class Fmtrig:
         self.pipe = [Sample() for _ in range(PIPELINE_DEPTH)]
         self.freq_diff.clear()
         self.track_loop.clear()
+        if self.hop_hold is not None:
+            if self.hop_hold.count_q:
+                self.hop_hold.coverage["reset_during_hold"] += 1
+            self.hop_hold.clear()
         for unit in self.units:
             unit.clear()
         self.trig = 0
@@ -580,9 +634,21 @@ class Fmtrig:
                     self.reporter.slots[unit.index] is not None
                     or self.reporter.incoming[unit.index] is not None):
                 raise ModelHazard("group of unit %d changed while pending" % unit.index)
+        if (self.hop_hold is not None and self.hop_hold.count_q
+                and new.hop_hold != self.settings.hop_hold):
+            self.hop_hold.coverage["commit_during_hold"] += 1
         self.settings = new
         if data & 1:
             self.capture.arm()
+
+    def ring_reset(self, sample_reset=False):
+        """ring_rst_n pulsed between two lines. The working registers and the
+        status copy return to their defaults. The committed set follows only
+        when rst_n is asserted together with it, which the caller drives on
+        the stream as well."""
+        self.registers.reset()
+        if sample_reset:
+            self.settings = RegisterFile(self.num_units, self.revision).settings()
 
     def ring_snapshot(self):
         snapshot = {
@@ -637,6 +703,8 @@ class Fmtrig:
         if record is not None:
             self.events.append(record.encode())
         self.trig = trig_combiner(self.units, settings)
+        hop_start = any(unit.fire and cfg.enable and unit.hop_flag
+                        for unit, cfg in zip(self.units, settings.units))
 
         for unit, cfg in zip(self.units, settings.units):
             if cfg.enable:
@@ -646,6 +714,8 @@ class Fmtrig:
         pipe = self.pipe
         self.track_loop.clock(pipe[11], settings)
         self.freq_diff.clock(pipe[10], settings)
+        if self.hop_hold is not None:
+            self.hop_hold.clock(hop_start, any(fires), pipe[10], settings)
         sample = pipe[0]
         if sample.valid:
             sample.phase, sample.mag = cordic_vec(sample.i, sample.q)

@@ -11,7 +11,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fmtrig_model import ARMED, DONE, IDLE, POST, Fmtrig, cordic_vec, to_signed  # noqa: E402
+from fmtrig_model import (ARMED, DONE, IDLE, POST, REVISIONS, Fmtrig, cordic_vec,  # noqa: E402
+                          to_signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -31,8 +32,8 @@ def reg16(address, value):
     return {address: value & 0xFF, address + 1: value >> 8}
 
 
-def loop_ctrl(hold=0, ovr_hold=0, sq_hold=0):
-    return {0x04: hold | (ovr_hold << 1) | (sq_hold << 2)}
+def loop_ctrl(hold=0, ovr_hold=0, sq_hold=0, hop_hold=0):
+    return {0x04: hold | (ovr_hold << 1) | (sq_hold << 2) | (hop_hold << 3)}
 
 
 def loop_gain(k1, k2):
@@ -159,10 +160,11 @@ class FmSource:
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision="base"):
         self.name = name
+        self.revision = revision
         self.rng = random.Random(seed)
-        self.model = Fmtrig()
+        self.model = Fmtrig(revision=revision)
         self.stim = []
         self.groups = []
         self.reads = []
@@ -351,7 +353,7 @@ def replay(case, ops_at_end, credit_lag, start_delay):
     """Runs the case again with the ring operations at the end of their quiet
     window and with other readout credit and start delays. The spec leaves
     both timings open, so the expected files must not depend on them."""
-    model = Fmtrig(credit_lag=credit_lag, start_delay=start_delay)
+    model = Fmtrig(credit_lag=credit_lag, start_delay=start_delay, revision=case.revision)
     schedule = {}
     reads = []
     for line, group in case.groups:
@@ -864,10 +866,137 @@ def case_reset_sample():
     return case
 
 
+# CASE: ECO_HOLD
+
+# Longer than the bench needs for its ring reset sequence and the replay of
+# every working register (about 7,300 lines at 8.51 ns)
+RING_RESET_STRETCH = 8000
+
+
+def case_eco_hold():
+    case = Case("eco_hold", 909, revision="eco")
+    case.evt_ready = 0.9
+    loop_status = STATUS_READS["fe"] + STATUS_READS["drift"]
+    case.preamble(merge(
+        hop_thr(1000),
+        unit(0, direction=1, type=0, group=0, lo=-300, hi=300, hold=2),
+        unit(1, direction=1, type=0, group=1, lo=-300, hi=300, hold=7),
+        unit(2, direction=0, type=0, group=2, lo=-40, hi=40, hold=8),
+        unit(3, direction=1, type=2, group=3, lo=-12000, hi=12000, hyst=2000, hold=3),
+        unit(4, direction=0, type=1, group=2, lo=-1, hi=30, hold=4),
+        unit(5, direction=1, type=0, group=3, lo=-3000, hi=3000, hold=1),
+        unit(6, direction=0, type=0, group=1, lo=500, hi=2500, hold=3),
+        unit(7, direction=1, type=0, group=0, lo=-100, hi=100, hold=3),
+        trig_mask(0x0FE)))
+    case.start()
+    source = ExactSource()
+    case.idle(16)
+
+    def hop_and_back(level, gap=0.0, long_gaps=None):
+        case.play(source, [0] * 40 + [level] * 70 + [0] * 70, gap=gap, long_gaps=long_gaps)
+
+    # each count in turn: unit 0 (out of the mask) starts the hold, unit 1
+    # restarts it, and units 2 to 7 report during and after it
+    for count in (0, 1, 17, 31):
+        case.group(loop_ctrl(hop_hold=count), reads=[0x04])
+        hop_and_back(1500)
+        hop_and_back(-2200, gap=0.15, long_gaps={45: 12, 110: 20})
+        case.group(commit=False, snapshot=True, reads=loop_status)
+
+    # a qualification without a hop does not start a hold
+    case.play(source, [0] * 40 + [600] * 30 + [700] * 30 + [0] * 60)
+
+    # COMMIT during a hold: the running count goes on, the next start takes 5
+    case.play(source, [0] * 40 + [1800] * 12)
+    case.group(loop_ctrl(hop_hold=5), snapshot=True, reads=[0x04] + loop_status)
+    case.play(source, [1800] * 60 + [0] * 60)
+    case.group(commit=False, snapshot=True, reads=loop_status)
+
+    # COMMIT of 0 during a hold
+    case.group(loop_ctrl(hop_hold=31))
+    case.play(source, [0] * 40 + [-1800] * 10)
+    case.group(loop_ctrl(hop_hold=0), snapshot=True, reads=loop_status)
+    case.play(source, [-1800] * 50 + [0] * 60)
+    case.group(loop_ctrl(hop_hold=31))
+    case.play(source, [0] * 40 + [1500] * 70 + [0] * 70)
+
+    # A hold that spans a long pause in the stream. The bench's ring reset run
+    # places its reset at the start of the first stretch without ring
+    # operations that is long enough, which is this one, so the reset meets a
+    # running hold.
+    case.group(loop_ctrl(hop_hold=31))
+    case.play(source, [1500] * 12)
+    case.idle(RING_RESET_STRETCH)
+    case.play(source, [1500] * 60 + [0] * 60)
+    case.group(commit=False, snapshot=True, reads=[0x04] + loop_status)
+
+    # sample reset during a hold ends it and keeps the committed count
+    case.play(source, [0] * 40 + [-1500] * 30)
+    for _ in range(4):
+        case.drive(1, *source.next(-1500), rst_n=0)
+    case.play(source, [-1500] * 60 + [0] * 70)
+    case.group(commit=False, snapshot=True, reads=[0x04] + loop_status)
+
+    # reserved bits of the base revision read back as written
+    case.group(loop_ctrl(hold=1, sq_hold=1, hop_hold=22), commit=False, reads=[0x04])
+    case.group(loop_ctrl(hop_hold=31), reads=[0x04])
+    case.play(source, [0] * 40 + [2500] * 70 + [0] * 40)
+    case.idle(40)
+    return case
+
+
+# CASE: ECO_WORKLOAD
+
+def case_eco_workload():
+    case = Case("eco_workload", 1010, revision="eco")
+    case.preamble(merge(
+        hop_thr(2000),
+        unit(0, direction=1, type=0, group=0, lo=-1000, hi=1000, hold=4),
+        unit(1, direction=0, type=1, group=0, lo=-1, hi=150, hyst=30, hold=24),
+        unit(2, direction=1, type=2, group=1, lo=-20000, hi=20000, hold=8),
+        unit(3, direction=0, type=0, group=1, lo=-20, hi=20, hold=6),
+        unit(4, direction=1, type=0, group=2, lo=-90, hi=90, hyst=20, hold=2),
+        unit(5, direction=0, type=2, group=2, lo=-3000, hi=3000, hold=16),
+        unit(6, direction=1, type=1, group=3, lo=-1, hi=400, hold=2),
+        unit(7, direction=0, type=0, group=3, lo=100, hi=1000, hold=3),
+        post(0)))
+    case.start()
+    source = FmSource(case.rng, frequency=1000.0, noise=45.0)
+    source.drift = 0.004
+
+    def hops(count, spacing):
+        steps = {}
+        frequency = source.frequency
+        for number in range(spacing // 2, count, spacing):
+            step = case.rng.choice((-1, 1)) * case.rng.randrange(1500, 3500)
+            if abs(frequency + step) > 9000:
+                step = -step
+            frequency += step
+            steps[number] = step
+        return steps
+
+    # counts 0, 1 and 17 in turn
+    for count in (0, 1, 17):
+        case.group(loop_ctrl(hop_hold=count), snapshot=True,
+                   reads=[0x04] + STATUS_READS["fe"] + STATUS_READS["drift"])
+        case.stream(source, count=1500, hops=hops(1500, 150))
+
+    # count 31 at full rate through a whole capture and its readout
+    case.group(loop_ctrl(hop_hold=31), arm=True)
+    first = case.line
+    case.stream(source, until=case.state_is(IDLE), hops=hops(40000, 350))
+    case.stream(source, count=40)
+    case.checks["throughput"] = 1
+    case.checks["full_rate_first"] = first
+    case.checks["full_rate_last"] = case.line - 1
+    return case
+
+
 # MAIN
 
 CASE_BUILDERS = (case_workload, case_loop, case_units, case_arbitration,
-                 case_enable, case_capture, case_reset_sample)
+                 case_enable, case_capture, case_reset_sample,
+                 case_eco_workload, case_eco_hold)
 
 REQUIRED_COVERAGE = {
     "workload": ("post_clamped", "triggered", "hop", "armed"),
@@ -877,6 +1006,10 @@ REQUIRED_COVERAGE = {
     "enable": ("fire", "wait_buffer_full", "armed"),
     "capture": ("triggered", "arm_dropped", "post_gap_before_last"),
     "reset_sample": ("arm_dropped", "triggered", "lost", "wait_buffer_full"),
+    "eco_workload": ("triggered", "start", "start_count_0", "restart", "held_by_hop",
+                     "hold_end", "event_during_hold"),
+    "eco_hold": ("start", "start_count_0", "restart", "held_by_hop", "hold_end",
+                 "event_during_hold", "commit_during_hold", "reset_during_hold"),
 }
 MAX_TOTAL_LINES = 120000
 MAX_CASE_LINES = 26500
@@ -889,6 +1022,8 @@ def coverage(model):
     total.update(model.capture.coverage)
     for unit in model.units:
         total.update(unit.coverage)
+    if model.hop_hold is not None:
+        total.update(model.hop_hold.coverage)
     return total
 
 
@@ -904,9 +1039,11 @@ def build_all():
         if len(case.stim) > MAX_CASE_LINES:
             raise RuntimeError("%s: %d lines" % (case.name, len(case.stim)))
         cases.append(case)
-    total = sum(len(case.stim) for case in cases)
-    if total > MAX_TOTAL_LINES:
-        raise RuntimeError("%d lines in all cases" % total)
+    # Each revision's bench runs its own cases, so each is held to the budget
+    for revision in REVISIONS:
+        total = sum(len(case.stim) for case in cases if case.revision == revision)
+        if total > MAX_TOTAL_LINES:
+            raise RuntimeError("%d lines in the %s cases" % (total, revision))
     return cases
 
 
