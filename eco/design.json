@@ -60,8 +60,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload",
-      "+case=loop",
+      "+case=workload,eco_workload",
+      "+case=loop,eco_hold",
       "+case=units",
       "+case=arbitration",
       "+case=enable",
@@ -70,7 +70,7 @@
       "+test=ring",
       "+test=latency",
       "+test=reset_ring +case=capture",
-      "+test=reset_both",
+      "+test=reset_both,hop_hold",
       "+test=reset_sweep"
     ]
   },

@@ -46,3 +46,49 @@ of the bench:
    * - ``u_readout.reading_q`` never reset
      - It is written every cycle from the capture state, which the reset
        clears, so it is 0 within one cycle of a reset that lasts at least 4.
+
+Bound checkers for the three survivors
+--------------------------------------
+
+We then wrote checkers for what the specification states inside the block,
+bound with ``bind`` onto ``reset_sync``, ``readout`` and the kit's clock
+gate cell:
+
+* both stages of every ``reset_sync`` are clear at each edge of its clock
+  while its reset input is low and ``test_mode`` is low,
+* every clock gate cell passes its clock while ``test_mode`` is high,
+* ``u_readout.reading_q`` is clear while the readout's ``rst_n`` is low.
+
+Verilator builds them, and all twelve runs pass with them in. On copies of
+the RTL with each fault put in by hand, each checker stops its run (the
+readout one in ``case=reset_sample``, the other two in ``test=ring``).
+Signoff's design check refuses them, however, because a bind into the
+design counts as reaching inside it::
+
+   FAIL  design       13 of 14 items passed, 1 s
+         fail bench/inside: 3 places where the bench reaches inside the design: tb/fmtrig_assertions.sv:57 bind reset_sync, tb/fmtrig_assertions.sv:65 bind sg13g2_slgcp_1, tb/fmtrig_assertions.sv:70 bind readout
+
+The checkers are therefore not in the bench. Note that two of them would
+not have counted in the mutation check anyway. The mutated design is
+simulated flattened, with no internal names left, so only a checker bound
+to a kit cell (the clock gate) would still be instantiated there.
+
+The mutation run on the unchanged bench gives the same three survivors,
+which stay listed in the table above::
+
+   PASS  mutants      2 of 2 items passed, 184 s
+         note: survivor 10 (all): rtl/reset_sync.sv:12: u_ring_rst_to_clk.rst_meta_q is never reset
+         note: survivor 15 (all): rtl/clock_gate.sv:9: g_unit[0].u_trig_unit.u_clock_gate.test_enable stuck at 0 at pin SCE of u_readout.g_bank[8].u_gate.u_cell
+         note: survivor 98 (control): rtl/readout.sv:72: u_readout.reading_q is never reset
+
+==========  ==================  ==================
+draw        caught              proved equivalent
+==========  ==================  ==================
+all         28 of 30 (93.3%)    3
+control     19 of 20 (95.0%)    0
+==========  ==================  ==================
+
+The ECO revision's bench (the same runs, with the hop hold cases and the
+hop hold test merged into three of them) draws one mutant in the new
+counter, which ``test=reset_both,hop_hold`` catches, and leaves the same
+three survivors with the same figures.
