@@ -23,7 +23,7 @@ MODE_SDC := constraints/func.sdc constraints/shift.sdc
 PLATFORM := flow/platform.tcl $(FLOW_SDC) constraints/func.sdc
 
 .PHONY: all synth floorplan place cts global-route route final gds check-layout check-layout-bad \
-	ci-flow check-floorplan check-floorplan-bad signoff-early image image-final clean FORCE
+	ci-flow check-floorplan check-floorplan-bad signoff-early image image-final image-clock clean FORCE
 all: place
 
 # A stage reruns when its inputs' content changes, not their dates. Each stage
@@ -123,20 +123,32 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/hash/detail_route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_detail_route)
 	@grep -E "DRT-0199|ANT-0002|violations" $(OUT)/logs/5_2_detail_route.log | tail -5
 
-route: $(OUT)/5_2_detail_route.odb
+# POST-ROUTE REPAIR
+# Slew, capacitance, hold and setup on the routed layout with the kit's
+# extraction, only new and resized cells moving, and their nets routed again.
+$(OUT)/hash/post_route: $(OUT)/5_2_detail_route.odb flow/extract.tcl flow/parasitics.tcl flow/post_route.tcl $(PLATFORM) FORCE
+	@$(call update_hash)
+
+$(OUT)/5_3_post_route.odb: $(OUT)/hash/post_route
+	$(call run,EXTRACT_ODB=$(OUT)/5_2_detail_route.odb EXTRACT_SPEF=$(OUT)/5_2_detail_route \
+		$(OPENROAD) flow/extract.tcl,5_3_extract)
+	$(call run,$(OPENROAD) flow/post_route.tcl,5_3_post_route)
+	@grep -E "^post route:|^worst|^tns" $(OUT)/logs/5_3_post_route.log
+
+route: $(OUT)/5_3_post_route.odb
 
 # FINAL DATABASE, VIEWS AND REPORTS
 # The final database, DEF, netlist, SDC and extracted SPEF come from one
 # session, and the reports read them back at the slow, typical and fast corners.
-FINAL_VIEWS := $(addprefix $(OUT)/final.,odb def v sdc spef)
+FINAL_VIEWS := $(addprefix $(OUT)/final.,odb def v sdc spef) $(addprefix $(OUT)/final_,slow.spef typ.spef fast.spef)
 
-$(OUT)/hash/finish: $(OUT)/5_2_detail_route.odb flow/finish.tcl $(PLATFORM) FORCE
+$(OUT)/hash/finish: $(OUT)/5_3_post_route.odb flow/finish.tcl flow/parasitics.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(FINAL_VIEWS) &: $(OUT)/hash/finish
 	$(call run,$(OPENROAD) flow/finish.tcl,6_1_finish)
 
-$(OUT)/reports/final_summary_%.rpt: $(OUT)/final.odb $(OUT)/final.spef constraints/%.sdc flow/report_final.tcl $(PLATFORM)
+$(OUT)/reports/final_summary_%.rpt: $(OUT)/final.odb $(OUT)/final_slow.spef constraints/%.sdc flow/report_final.tcl $(PLATFORM)
 	$(call run,REPORT_MODE=$* REPORT_SDC=constraints/$*.sdc $(OPENROAD) flow/report_final.tcl,6_2_report_$*)
 	@cat $@
 
@@ -154,7 +166,7 @@ gds: $(OUT)/final.gds
 # LAYOUT CHECKS
 # Clock insertion delay, skew and clock slew at every corner and mode on the
 # extracted final layout, and TopMetal2 left free for the chip.
-CLOCK_CHECK = $(PYTHON) scripts/check_clock_tree.py --odb $(OUT)/final.odb --spef $(OUT)/final.spef \
+CLOCK_CHECK = $(PYTHON) scripts/check_clock_tree.py --odb $(OUT)/final.odb --spef '$(OUT)/final_{corner}.spef' \
 	--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
 
 # Both checks run even when the first fails.
@@ -185,6 +197,13 @@ $(OUT)/final.png: $(OUT)/final.def flow/layout_image.py
 	$(call run,$(KLAYOUT) -zz -r flow/layout_image.py -rd def_file=$< -rd png_file=$@ -rd width=1600,6_4_image)
 
 image-final: $(OUT)/final.png
+
+# Clock tree over the SRAM field, each level of the tree in its own colour
+$(OUT)/clock_tree.png: $(OUT)/final.odb flow/clock_tree_dump.tcl flow/clock_tree_image.py
+	$(call run,TREE_ODB=$(OUT)/final.odb TREE_TSV=$(OUT)/reports/clock_tree_edges.tsv $(OPENROAD) flow/clock_tree_dump.tcl,6_5_clock_tree)
+	$(call run,$(KLAYOUT) -zz -r flow/clock_tree_image.py -rd tsv_file=$(OUT)/reports/clock_tree_edges.tsv -rd png_file=$@ -rd width=1400,6_5_clock_tree_image)
+
+image-clock: $(OUT)/clock_tree.png
 
 # CI CHECKS
 # The stitched placement is held to every mode's constraints (no unconstrained
@@ -258,3 +277,7 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# ECO REVISION AND HAND-OFF VIEWS
+-include eco/eco.mk
+-include flow/views.mk

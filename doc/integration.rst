@@ -71,10 +71,17 @@ Power
   join each TopMetal1 strap of the same net where they cross. Chip straps wider than 5 um must
   keep 5 um to a neighbour where they run side by side for over 50 um
   (the kit's TM2.bR).
-* The block holds its own static drop to 3% per rail, measured from the
-  points where the chip's TopMetal2 straps cross its TopMetal1 straps. The
-  drop in the chip's own grid above those points comes on top and belongs
-  to the chip's budget.
+* The drop analysis takes each crossing of a chip TopMetal2 strap with a
+  block TopMetal1 strap of the same net as an ideal feed point. It assumes
+  chip straps at least 10 um wide, one VDD and one VSS strap every 100 um,
+  and at least ten TopVia2 cuts at each crossing (two columns across the
+  4 um TopMetal1 strap by five rows, 2.2 ohm each, so about 0.22 ohm for
+  the crossing). At the block's 63 mW each of the roughly 400 crossings of
+  a rail carries well under 1 mA, so the cuts add less than 0.1 mV.
+* The drops of the two levels add, and the specification's 3% per rail is
+  shared between them. The block takes 0.5% (6 mV) of it and uses about a
+  fifth of that. The chip's grid must hold its own drop, from its pads to
+  the crossing points above the block, to 2.5% per rail.
 
 Test
 ----
@@ -84,3 +91,52 @@ Test
 * Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``. The SRAMs are in no chain and have
   their BIST ports tied off.
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same pins, outline, power
+grid and clock tree. The chip picks one by the views it reads.
+
+* The base revision is the RTL frozen at commit 73ab98e. LOOP_CTRL bits 7
+  to 3 are reserved, read as 0 and ignore writes.
+* The ECO revision adds the hop hold (specification, hop hold). LOOP_CTRL
+  bits 7 to 3 hold HOP_HOLD, the number of valid samples (0 to 31) for which
+  the tracking loop holds its estimate and drift after a frequency-edge
+  event with a hop. HOP_HOLD resets to 0, and with 0 the ECO revision
+  behaves exactly as the base. Software written for the base must keep
+  writing 0 to those bits.
+
+The ECO revision is a patch on the base's routed database, so its layout
+differs from the base only around the new cells. Both are built from one
+checkout:
+
+========================  =======================  ===============================
+item                      base                     ECO
+========================  =======================  ===============================
+design file list          ``design.json``          ``eco/design.json``
+RTL                       ``rtl/``                 ``rtl/`` with ``eco/rtl.patch``
+build                     ``make gds final``       ``make eco-layout``
+final database and views  ``build/fmtrig/``        ``build/eco_layout/``
+sign-off configuration    ``signoff/fmtrig.toml``  ``signoff/fmtrig_eco.toml``
+========================  =======================  ===============================
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base into ``build/fmtrig/views``,
+and ``make views OUT=build/eco_layout -o build/eco_layout/final.odb -o
+build/eco_layout/final.gds`` those of the ECO revision:
+
+* GDS and an abstract LEF (pins on Metal2 and Metal3, supply pins on
+  TopMetal1, every layer up to TopMetal1 blocked over the outline);
+* the final netlist, without and with supply pins;
+* SPEF for the slow, typical and fast corners, extracted with the kit's
+  rules and the capacitance scaled by 1.12 and 0.88 at the slow and fast
+  corners;
+* Liberty for each corner, each written with that corner alone loaded and
+  without the SDC's driving cells, since the chip times its own drivers;
+* SDC for the ``func`` and ``shift`` modes.
+
+The abstract carries no antenna data. The chip must protect the nets that
+cross the block's edge with diodes of its own.

@@ -520,8 +520,8 @@ Clocking
 
 ``clk`` enters at the southwest corner, and the farthest sinks are the
 SRAMs in the northeast, about 3.5 mm away by Manhattan distance. A buffered
-trunk with a double-width, double-spacing rule runs from the pin to a root
-near the sinks' centroid, and the tree builder works below it with leaf
+trunk with the default width and spacing runs from the pin to a root near
+the sinks' centroid, and the tree builder works below it with leaf
 clusters of at most 7 sinks (Liberty's fanout limit is 8, and one slot is
 kept for the ECO's flops). The SRAM clock pins hang on the register tree, so
 that their arrival falls in the same window as the bank output registers at

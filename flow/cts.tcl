@@ -173,35 +173,18 @@ report_worst_slack -min
 # TIMING REPAIR
 # Setup and hold at the slow and fast corners together, with some hold
 # margin left for the change from placement to extracted parasitics.
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length 500
+repair_timing -setup -setup_margin 0.10 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# TRUNK RULE
-# Every net of the tree above its leaves gets double width and double
-# spacing, from the clock pin to the last branch point.
-create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        incr loads
-        set master [[$iterm getInst] getMaster]
-        if {![string match sg13g2_buf_* [$master getName]]} { set leaf 1 }
-    }
-    if {$loads && !$leaf} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "cts: clock_trunk rule on $trunk_nets nets"
+# TRUNK WIRES
+# The trunk keeps the default width and spacing. With a double-width rule the
+# router's incremental rounds (post-route repair, the ECO) wrote back the
+# trunk wires without their tapered segments at the pins, which left the
+# nets open, and routing them again moved clock arrivals by up to 0.2 ns.
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -31,13 +31,13 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode \
 # test_mode tree to the same limits, so its case analysis is lifted here.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length 500
 set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR
 # Setup is repaired against the slow and fast corners together. Hold waits for
 # the clock tree, since ideal clocks say nothing about skew.
-repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 0.10 -max_passes 10 -repair_tns 100
 
 # repair_timing strings rebuffer cells in series on side branches of the
 # paths it works on (15 in a row, 1.6 ns, on the tracking loop). Every
@@ -61,7 +61,7 @@ puts "detail place: removing [llength $chained] chained rebuffer cells"
 if {[llength $chained]} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100 -skip_buffering
+    repair_timing -setup -setup_margin 0.10 -max_passes 10 -repair_tns 100 -skip_buffering
 }
 
 # LEGALIZATION

@@ -1,5 +1,6 @@
 source flow/platform.tcl
-read_db $::env(OUT)/5_2_detail_route.odb
+source flow/parasitics.tcl
+read_db $::env(OUT)/5_3_post_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -16,8 +17,4 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 write_sdc -no_timestamp $out/final.sdc
 
 # PARASITICS
-# The flow's extraction rules describe nominal interconnect, so one SPEF
-# serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
+extract_as_signoff $out/final

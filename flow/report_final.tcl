@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-    read_spef -corner $corner $::env(OUT)/final.spef
+    read_spef -corner $corner $::env(OUT)/final_$corner.spef
 }
 
 set mode $::env(REPORT_MODE)
@@ -20,6 +20,12 @@ foreach corner $corners {
         -format full_clock_expanded > $reports/final_${mode}_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_${mode}_electrical.rpt
+
+# Ten worst endpoints with every pin, for their depth and wire share
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {input_pins fanout} -digits 3 > $reports/final_${mode}_worst_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {input_pins fanout} -digits 3 > $reports/final_${mode}_worst_hold_fast.rpt
 
 # TRACKING LOOP
 set loop_clock_pins {}

@@ -10,3 +10,5 @@ route_pass2,2026-12-25,73ab98e,6_final,0.147,0.000,-0.022,0,0,,a tie cell per lo
 route_pass3,2026-12-25,73ab98e,6_final,0.242,0.000,0.062,0,0,775667,test_mode tree repaired at placement and hold margin 0.12 ns; loop +1.124 ns; 3 SRAM inputs and one 465 um net over the slew limit
 route_pass4,2026-12-25,73ab98e,6_final,0.051,0.000,-0.100,0,0,,repair_design with 400 um max wire length at global route (862 buffers); hold -0.100 ns at one SRAM data input at slow and clock skew 0.808 ns; dropped and pass 3 kept
 signoff_second_pass,2026-12-25,9bf8303,6_final,0.026,0.000,0.024,0,0,775670,make signoff from a clean checkout in 52 min; SIGNOFF OPEN with electrical pending; clk skew 0.894 ns over 0.6 ns
+route_pass5,2026-12-25,3682465,6_final,0.381,0.000,0.076,0,0,770180,bank registers and clock gates at their SRAM pin edges; post-route repair with the kit's extraction; signoff run: clk skew 0.318 ns; 14 SRAM address and data inputs over slew and 5 bank registers over 300 fF
+route_pass6,2026-12-25,3682465,6_final,0.025,0.000,0.071,0,0,,a driver of its own at every SRAM input and 500 um wire limit at placement; SRAM inputs clean; one 480 um o21ai net over slew; event reporter arbiter 0.03 ns after clock trunks were routed again

@@ -30,7 +30,8 @@ def clock_path_slew_limits(sdc_files):
 
 def measure(args, mode, sdc, corner, folder):
     table = os.path.join(folder, "%s_%s.tsv" % (mode, corner))
-    environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=args.spef or "", CHECK_SDC=sdc,
+    spef = (args.spef or "").replace("{corner}", corner)
+    environment = dict(os.environ, CHECK_ODB=args.odb, CHECK_SPEF=spef, CHECK_SDC=sdc,
                        CHECK_CORNER=corner, CHECK_OUT=table)
     log = os.path.join(folder, "%s_%s.log" % (mode, corner))
     with open(log, "w") as output:
@@ -92,7 +93,8 @@ def judge(rows, mode, corner, args, slew_limits, lines):
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay, skew and clock-path slew of a built tree")
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--spef", help="extracted parasitics; without them placement estimates are used")
+    parser.add_argument("--spef", help="extracted parasitics, with {corner} in the name for a file a corner; "
+                        "without them placement estimates are used")
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC")
     parser.add_argument("--corner", action="append", choices=CORNERS)
     parser.add_argument("--max-insertion", type=float, default=3.0, help="ns")
@@ -100,12 +102,13 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    for path in (args.odb, args.spef):
+    modes = [entry.split("=", 1) for entry in args.mode]
+    corners = args.corner or list(CORNERS)
+    paths = [args.odb] + [(args.spef or "").replace("{corner}", corner) for corner in corners]
+    for path in paths:
         if path and not os.path.exists(path):
             print("check_clock_tree: FAIL, %s does not exist" % path)
             return 1
-    modes = [entry.split("=", 1) for entry in args.mode]
-    corners = args.corner or list(CORNERS)
 
     lines = []
     failures = []

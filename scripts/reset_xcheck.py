@@ -52,7 +52,7 @@ def run(command, log, seconds):
 
 
 def check(arguments):
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(arguments.design.read_text())
     sources = [arguments.root / name for name in design["files"]]
     for path in MODELS + [HARNESS] + sources:
         if not path.exists():
@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--root", type=Path, default=Path("."),
                         help="folder that holds the RTL named in design.json, such as a patched copy")
     parser.add_argument("--work", type=Path, default=Path("build/checks/xcheck"))
+    parser.add_argument("--design", type=Path, default=Path("design.json"),
+                        help="design file list, for example eco/design.json for the ECO revision")
     arguments = parser.parse_args()
 
     started = time.time()
