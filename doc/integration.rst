@@ -79,9 +79,10 @@ Power
   the crossing). At the block's 63 mW each of the roughly 400 crossings of
   a rail carries well under 1 mA, so the cuts add less than 0.1 mV.
 * The drops of the two levels add, and the specification's 3% per rail is
-  shared between them. The block takes 0.5% (6 mV) of it and uses about a
-  fifth of that. The chip's grid must hold its own drop, from its pads to
-  the crossing points above the block, to 2.5% per rail.
+  shared between them. The block takes 0.5% (6 mV) of it, and sign-off
+  measured 0.19% (2.3 mV) at commit 7cebbe1. The chip's grid must hold its
+  own drop, from its pads to the crossing points above the block, to 2.5%
+  per rail.
 
 Test
 ----
