@@ -12,3 +12,5 @@ route_pass4,2026-12-25,73ab98e,6_final,0.051,0.000,-0.100,0,0,,repair_design wit
 signoff_second_pass,2026-12-25,9bf8303,6_final,0.026,0.000,0.024,0,0,775670,make signoff from a clean checkout in 52 min; SIGNOFF OPEN with electrical pending; clk skew 0.894 ns over 0.6 ns
 route_pass5,2026-12-25,3682465,6_final,0.381,0.000,0.076,0,0,770180,bank registers and clock gates at their SRAM pin edges; post-route repair with the kit's extraction; signoff run: clk skew 0.318 ns; 14 SRAM address and data inputs over slew and 5 bank registers over 300 fF
 route_pass6,2026-12-25,3682465,6_final,0.025,0.000,0.071,0,0,,a driver of its own at every SRAM input and 500 um wire limit at placement; SRAM inputs clean; one 480 um o21ai net over slew; event reporter arbiter 0.03 ns after clock trunks were routed again
+route_pass7,2026-12-25,7cebbe1,6_final,0.028,0.000,0.071,0,0,,post-route setup margin 0.25 ns and a buffer beside each driver left over slew; electrical clean; clock trunks routed again in the post-route round cost the event reporter 0.2 ns
+route_pass8,2026-12-25,7cebbe1,6_final,0.225,0.000,0.084,0,0,787627,clock trunk on the default rule so the post-route round leaves it alone; signoff run --record: SIGNOFF PASS; clk skew 0.530 ns; IR 0.19%
