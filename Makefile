@@ -240,13 +240,19 @@ signoff-early: $(OUT)/3_2_scan_stitch.odb
 # of them failed.
 SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 
-.PHONY: signoff power-sources
+.PHONY: signoff signoff-base signoff-eco power-sources
 power-sources: $(OUT)/final.odb scripts/power_sources.tcl
 	$(call run,POWER_ODB=$(OUT)/final.odb POWER_TOML=$(OUT)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl,power_sources)
 	@cmp signoff/$(DESIGN)_power.toml $(OUT)/power_sources.toml || \
 		{ echo "signoff/$(DESIGN)_power.toml differs from the routed database's straps"; exit 1; }
 
-signoff: gds final
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: gds final
 	@failed=""; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
@@ -255,8 +261,30 @@ signoff: gds final
 	$(MAKE) --no-print-directory check-layout-bad || failed="$$failed check-layout-bad"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb || failed="$$failed scan"; \
 	$(PYTHON) scripts/reset_xcheck.py || failed="$$failed xcheck"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	$(MAKE) --no-print-directory eco-base-unchanged || failed="$$failed base-unchanged"; \
+	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-base: every step passed"
+
+# The ECO revision's own checks call the scripts on its folder directly,
+# since the stage targets with OUT set there would rebuild the base flow.
+ECO_DIR := build/eco_layout
+ECO_SIGNOFF_REPORT := build/signoff/$(DESIGN)_eco/report.json
+
+signoff-eco: eco-layout
+	@failed=""; \
+	POWER_ODB=$(ECO_DIR)/final.odb POWER_TOML=$(ECO_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
+		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(DESIGN)_power.toml $(ECO_DIR)/power_sources.toml || \
+		failed="$$failed power-sources"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml || failed="$$failed signoff"; \
+	$(PYTHON) scripts/check_latency.py $(ECO_SIGNOFF_REPORT) || failed="$$failed latency"; \
+	$(PYTHON) scripts/check_clock_tree.py --odb $(ECO_DIR)/final.odb --spef '$(ECO_DIR)/final_{corner}.spef' \
+		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \
+	$(PYTHON_EXE) scripts/check_top_metal.py $(ECO_DIR)/final.gds || failed="$$failed top-metal"; \
+	$(PYTHON) scripts/scan_shift_sim.py $(ECO_DIR)/final.odb || failed="$$failed scan"; \
+	$(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work build/checks/xcheck_eco || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: every step passed"
 
 # CONTINUOUS INTEGRATION
 # The model's own tests and the generated cases, the bench and its mutants
@@ -279,5 +307,6 @@ clean:
 FORCE:
 
 # ECO REVISION AND HAND-OFF VIEWS
--include eco/eco.mk
--include flow/views.mk
+include eco/eco.mk
+include eco/eco_layout.mk
+include flow/views.mk

@@ -92,6 +92,21 @@ Test
 * Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``. The SRAMs are in no chain and have
   their BIST ports tied off.
+* The ECO's flops join chains 1 and 7, so the chain lengths differ between
+  the revisions. A shift must run for the longest chain of the revision.
+
+======  ==========  ====  ===
+chain   clock       base  ECO
+======  ==========  ====  ===
+0       clk         565   565
+1       clk         566   577
+2       clk         565   565
+3       clk         566   566
+4       clk         565   565
+5       clk         566   566
+6       clk         566   566
+7       ring_clk    1426  1436
+======  ==========  ====  ===
 
 Revisions
 ---------
