@@ -98,9 +98,9 @@ plusargs in ``design.json``.
      - A two-domain ECO budget of about 16 flops, free sites and leaf
        slots near the register file and the loop, crossing constraints
        written by query over the register groups.
-     - ECO sign-off run (not yet built; the base holds the loop register
-       ``loop_hold_q`` as the ECO's entry and COMMIT constraints written by
-       query)
+     - ECO sign-off (``signoff/fmtrig_eco.toml``: crossings, frozen) and
+       the ECO stage's size report, 21 flops of which 10 on ``ring_clk``
+       (``runs/eco_layout.rst``)
    * - R-1
      - The planned reload after a sample reset copied the ring's working
        registers, which may hold settings never committed, or the

@@ -95,9 +95,9 @@ Test
 * The ECO's flops join chains 1 and 7, so the chain lengths differ between
   the revisions. A shift must run for the longest chain of the revision.
 
-======  ==========  ====  ===
+======  ==========  ====  ====
 chain   clock       base  ECO
-======  ==========  ====  ===
+======  ==========  ====  ====
 0       clk         565   565
 1       clk         566   577
 2       clk         565   565
@@ -106,7 +106,7 @@ chain   clock       base  ECO
 5       clk         566   566
 6       clk         566   566
 7       ring_clk    1426  1436
-======  ==========  ====  ===
+======  ==========  ====  ====
 
 Revisions
 ---------
@@ -141,8 +141,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the base into ``build/fmtrig/views``,
-and ``make views OUT=build/eco_layout -o build/eco_layout/final.odb -o
-build/eco_layout/final.gds`` those of the ECO revision:
+and ``make views-eco`` those of the ECO revision into
+``build/eco_layout/views``:
 
 * GDS and an abstract LEF (pins on Metal2 and Metal3, supply pins on
   TopMetal1, every layer up to TopMetal1 blocked over the outline);

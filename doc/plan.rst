@@ -42,20 +42,20 @@ holds it for one cycle. Stage S\ *k* holds the sample *k* cycles later.
 keep state across samples (previous phase, loop, trigger units) change only
 on valid samples, unless stated otherwise below.
 
-=====  ================  =================================================
-stage  module            work
-=====  ================  =================================================
-S0     ``iq_input``      input registers (I, Q, valid, overrange)
-S1     ``cordic_vec``    fold into the right half-plane
-S2-S9  ``cordic_vec``    micro-rotations 0 to 15, two per stage
-S10    ``cordic_vec``    rounded phase and magnitude
-S11    ``freq_diff``     phase difference f, loop hold decision
-S12    ``track_loop``    error e, estimate fe, drift d, residual r, step
-S13    ``loop_fanout``   registered copies of e, r, step and hop
-S14    ``trig_unit``     window compares
-S15    ``trig_unit``     qualification and fire
-S16    ``trig_combiner`` trigger register, drives ``trig_out``
-=====  ================  =================================================
+=====  =================  =================================================
+stage  module             work
+=====  =================  =================================================
+S0     ``iq_input``       input registers (I, Q, valid, overrange)
+S1     ``cordic_vec``     fold into the right half-plane
+S2-S9  ``cordic_vec``     micro-rotations 0 to 15, two per stage
+S10    ``cordic_vec``     rounded phase and magnitude
+S11    ``freq_diff``      phase difference f, loop hold decision
+S12    ``track_loop``     error e, estimate fe, drift d, residual r, step
+S13    ``loop_fanout``    registered copies of e, r, step and hop
+S14    ``trig_unit``      window compares
+S15    ``trig_unit``      qualification and fire
+S16    ``trig_combiner``  trigger register, drives ``trig_out``
+=====  =================  =================================================
 
 The latency from the input register to ``trig_out`` is 16 cycles for every
 sample: the trigger decision for the sample held in S0 in cycle *t* is on

@@ -10,7 +10,7 @@ ECO_LAYOUT_NETLIST ?= build/eco/synth.v
 ECO_LAYOUT_GOALS ?= $(ECO_LAYOUT_OUT)/final.odb $(ECO_LAYOUT_OUT)/final.gds final
 ECO_LIBERTY := read_liberty -lib $(STDCELL_SLOW_LIB); read_liberty -lib $(SRAM_SLOW_LIB)
 
-.PHONY: eco-layout
+.PHONY: eco-layout views-eco
 
 # The inner make reads this file too, with OUT already the ECO folder.
 ifneq ($(OUT),$(ECO_LAYOUT_OUT))
@@ -42,6 +42,11 @@ $(ECO_LAYOUT_OUT)/5_2_detail_route.odb: $(ECO_LAYOUT_OUT)/hash/eco
 # as final or gds.
 eco-layout: $(ECO_LAYOUT_OUT)/5_2_detail_route.odb
 	$(MAKE) --no-print-directory OUT=$(ECO_LAYOUT_OUT) -o $(ECO_LAYOUT_OUT)/5_2_detail_route.odb $(ECO_LAYOUT_GOALS)
+
+# Hand-off views of the ECO revision, from its final database as built
+views-eco: eco-layout
+	$(MAKE) --no-print-directory OUT=$(ECO_LAYOUT_OUT) -o $(ECO_LAYOUT_OUT)/hash/finish \
+		-o $(ECO_LAYOUT_OUT)/final.gds views
 
 # The ECO netlist comes from the ECO revision's synthesis. Only the top make
 # has this rule: the synthesis make runs with OUT=build/eco, where the rule
