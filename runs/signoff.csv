@@ -15,3 +15,19 @@ fmtrig,setup_slack_ns,0.224906
 fmtrig,synth_cells,32143
 fmtrig,timed_endpoints,30325
 fmtrig,wire_length_um,2.41275e+06
+fmtrig_eco,bench_cycles,41057
+fmtrig_eco,bench_throughput_msps,117.509
+fmtrig_eco,bench_trigger_latency_cycles,16
+fmtrig_eco,cell_area_um2,789926
+fmtrig_eco,core_area_um2,3.03045e+06
+fmtrig_eco,die_area_um2,3.11201e+06
+fmtrig_eco,excepted_endpoints,6334
+fmtrig_eco,exceptions,24
+fmtrig_eco,hold_slack_ns,0.083772
+fmtrig_eco,max_delays_ns,48.51
+fmtrig_eco,period_ns,8.51
+fmtrig_eco,power_mw,62.7524
+fmtrig_eco,setup_slack_ns,0.230828
+fmtrig_eco,synth_cells,31467
+fmtrig_eco,timed_endpoints,30431
+fmtrig_eco,wire_length_um,2.42706e+06
