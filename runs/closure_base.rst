@@ -39,7 +39,7 @@ help. The SRAM clock taps stay on the leaf-parent nets (``cts.tcl``).
      - 2.505
      - 1.835
 
-The picture ``runs/clock_tree_field.png`` shows the tree over the SRAM
+The picture ``runs/clock_tree_field.png`` (``route_pass8``) shows the tree over the SRAM
 field, each level in its own colour and the bank clock gates in red.
 
 SRAM pin limits

@@ -15,3 +15,5 @@ route_pass6,2026-12-25,3682465,6_final,0.025,0.000,0.071,0,0,,a driver of its ow
 route_pass7,2026-12-25,7cebbe1,6_final,0.028,0.000,0.071,0,0,,post-route setup margin 0.25 ns and a buffer beside each driver left over slew; electrical clean; clock trunks routed again in the post-route round cost the event reporter 0.2 ns
 route_pass8,2026-12-25,7cebbe1,6_final,0.225,0.000,0.084,0,0,787627,clock trunk on the default rule so the post-route round leaves it alone; signoff run --record: SIGNOFF PASS; clk skew 0.530 ns; IR 0.19%
 eco_layout,2026-12-25,52b75aa,6_final,0.231,0.000,0.084,0,0,789926,hop hold ECO on route_pass8: 21 flops and 81 logic cells added, 10 removed, 0 moved; signoff run --record on fmtrig_eco: SIGNOFF PASS
+release_base,2026-12-25,52b75aa,6_final,0.225,0.000,0.084,0,0,787627,signoff run --release on fmtrig (route_pass8): SIGNOFF PASS, 30 passed
+release_eco,2026-12-25,4dd04ce,6_final,0.231,0.000,0.084,0,0,789926,signoff run --release on fmtrig_eco: SIGNOFF PASS, 31 passed
