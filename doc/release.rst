@@ -37,13 +37,13 @@ Sign-off
 Both revisions pass ``signoff run --release`` and every check of the
 project's own. The figures are in the README and in ``runs/signoff.csv``.
 
-===========================  ===============================  ===============================
-run                          base (``fmtrig``)                ECO (``fmtrig_eco``)
-===========================  ===============================  ===============================
-``signoff run --record``     SIGNOFF PASS, commit 7cebbe1     SIGNOFF PASS, commit 52b75aa
-``signoff run --release``    SIGNOFF PASS, commit 52b75aa     SIGNOFF PASS, commit 4dd04ce
-own checks                   pass (``runs/closure_base.rst``)  pass (``runs/eco_layout.rst``)
-===========================  ===============================  ===============================
+=========================  ================================  ==============================
+run                        base (``fmtrig``)                 ECO (``fmtrig_eco``)
+=========================  ================================  ==============================
+``signoff run --record``   SIGNOFF PASS, commit 7cebbe1      SIGNOFF PASS, commit 52b75aa
+``signoff run --release``  SIGNOFF PASS, commit 52b75aa      SIGNOFF PASS, commit 4dd04ce
+own checks                 pass (``runs/closure_base.rst``)  pass (``runs/eco_layout.rst``)
+=========================  ================================  ==============================
 
 The databases that these runs judged were built by ``make`` from the
 committed scripts, stage by stage as the work went, with every stage at a
