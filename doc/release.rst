@@ -45,12 +45,11 @@ run                        base (``fmtrig``)                 ECO (``fmtrig_eco``
 own checks                 pass (``runs/closure_base.rst``)  pass (``runs/eco_layout.rst``)
 =========================  ================================  ==============================
 
-The databases that these runs judged were built by ``make`` from the
-committed scripts, stage by stage as the work went, with every stage at a
-pinned thread count. One ``make signoff`` of both revisions from a clean
-checkout was not run for this release: it takes about two hours, and the
-last such run was of the base alone at commit 9bf8303
-(``runs/signoff_second_pass.rst``).
+A clean checkout of commit cd518b6 rebuilt both revisions with ``make`` and
+passed ``make signoff-base`` and ``make signoff-eco``, the two halves of
+``make signoff``, with every own check (``runs/signoff_release_clean.rst``).
+The base's final DEF came out byte-identical to the one that the
+sign-off runs above had judged.
 
 Open items
 ----------

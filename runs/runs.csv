@@ -17,3 +17,4 @@ route_pass8,2026-12-25,7cebbe1,6_final,0.225,0.000,0.084,0,0,787627,clock trunk 
 eco_layout,2026-12-25,52b75aa,6_final,0.231,0.000,0.084,0,0,789926,hop hold ECO on route_pass8: 21 flops and 81 logic cells added, 10 removed, 0 moved; signoff run --record on fmtrig_eco: SIGNOFF PASS
 release_base,2026-12-25,52b75aa,6_final,0.225,0.000,0.084,0,0,787627,signoff run --release on fmtrig (route_pass8): SIGNOFF PASS, 30 passed
 release_eco,2026-12-25,4dd04ce,6_final,0.231,0.000,0.084,0,0,789926,signoff run --release on fmtrig_eco: SIGNOFF PASS, 31 passed
+signoff_release_clean,2026-12-25,cd518b6,6_final,0.225,0.000,0.084,0,0,787627,make gds final then make signoff-base and make signoff-eco from a clean checkout: both SIGNOFF PASS with every own check; base final.def identical to route_pass8

@@ -107,4 +107,7 @@ make signoff       # both revisions from a clean checkout, signoff and every own
 
 `build/` may be a link to a cache folder. Every stage reruns when the
 content of its inputs changes, and every stage runs at a pinned thread
-count, so a rebuild repeats the database exactly.
+count, so a rebuild repeats the database exactly. From a clean checkout the
+base flow took 22 minutes, and its sign-off and the ECO revision's layout
+and sign-off, run side by side, 37 minutes more
+(`runs/signoff_release_clean.rst`).
