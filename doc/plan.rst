@@ -533,6 +533,54 @@ from the mean arrival of ``clk`` at the block's registers, so the chip must
 launch the I/Q samples and capture the outputs on a clock balanced against
 that arrival (see the integration notes).
 
+The leaf buffers are ``sg13g2_buf_4``: a leaf drives at most seven clock
+pins within about 50 um, near 30 fF. The upper levels keep the tree
+builder's choice of ``sg13g2_buf_4`` to ``sg13g2_buf_16``.
+
+Clock gates
+~~~~~~~~~~~
+
+Besides the twelve bank output gates and the eight trigger unit gates,
+register groups that load rarely are clocked through gates of their own
+(release 1.1). Every gate is the clock gate wrapper, an ``sg13g2_slgcp_1``
+whose test enable is ``test_mode``. A gate's enable is formed from
+registers only, never from a port, because the gate samples it ahead of its
+registers. Each gated group keeps its load condition at the D inputs, so
+the gate only saves the clock and decides nothing that a port sees. With
+``test_mode`` high every gate is open, the registers still hold by their
+load conditions, and scan shift reaches every flip-flop. A gate in front of
+registers with an asynchronous reset is also open while that reset is
+asserted.
+
+No gate clocks more than 38 registers, so that a gated branch has one
+level of leaf buffers below its gate, as a bank gate has. Each gate is
+placed at the centre of its registers before the tree is built.
+
+==============================  ============  ================  ==========================================
+registers                       clock         gates, registers  gate open when
+==============================  ============  ================  ==========================================
+unit shadows                    ``clk``       2 a unit, 38+32   COMMIT pending (synchronized toggle not
+(``u_config_shadow.g_unit``)                                    equal to its acknowledge) or ring reset
+status holding registers        ``clk``       5, 16 to 32       SNAPSHOT pending
+event slots                     ``clk``       2 a unit, 30+24   the unit's arrival register set, or reset
+(``u_event_reporter.g_slot``)
+event output buffer             ``clk``       2 an entry,       a grant (push), a record waiting
+(``u_event_reporter.g_entry``)                34+24             (``evt_valid``), or reset
+unit working registers          ``ring_clk``  2 a unit, 38+32   the ring node's registered write term with
+(``u_ring_regs.g_unit``)                                        an address in the group's range
+                                                                (offsets 0 to 4, 5 to 8), or ring reset
+unit transfer registers         ``ring_clk``  2 a unit, 38+32   a COMMIT write's registered term or a
+(``u_ring_regs.g_xfer``)                                        queued COMMIT, with no transfer busy
+status copy                     ``ring_clk``  5, 16 to 32       end of a SNAPSHOT, or ring reset
+==============================  ============  ================  ==========================================
+
+The global shadows (68 registers) stay on the free tree, because they
+launch the worst paths into the loop registers and the bank enables.
+The global working and transfer registers, the ARM bits, the timestamp,
+the lost counts and the handshake registers are free as well. ``evt_ready``
+and ``ring_in_frame`` come from ports with outside budgets, so they only
+select next states and reach no gate.
+
 Power
 -----
 

@@ -6,6 +6,7 @@ module config_shadow
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          ring_rst_n,          // ring reset as seen on clk
   input  logic                          commit_toggle,
   input  global_cfg_t                   cfg_xfer_global,
@@ -34,7 +35,6 @@ module config_shadow
   // set must survive a sample reset. Both ends are brought together by the
   // ring reset instead, which copies the toggles into the acknowledges.
   global_cfg_t                   global_shadow_q;
-  unit_cfg_t [NUM_UNITS-1:0]     unit_shadow_q;
   logic                          arm_shadow_q;
   logic                          commit_ack_q;
   logic                          snapshot_ack_q;
@@ -42,7 +42,8 @@ module config_shadow
   logic [12:0]                   status_xfer_index_q;
   logic [23:0]                   status_xfer_estimate_q;
   logic [23:0]                   status_xfer_drift_q;
-  logic [NUM_UNITS-1:0][7:0]     status_xfer_lost_q;
+  logic [NUM_UNITS/2-1:0][7:0]   status_xfer_lost_low_q;     // units 0 to 3
+  logic [NUM_UNITS/2-1:0][7:0]   status_xfer_lost_high_q;    // units 4 to 7
   logic                          commit_loaded_q;
   logic                          commit_sync;
   logic                          snapshot_sync;
@@ -51,6 +52,8 @@ module config_shadow
   logic                          load_defaults;
   logic                          commit_load;
   logic                          snapshot_load;
+  logic                          commit_gate_open;
+  logic                          snapshot_gate_open;
 
   // TOGGLE SYNCHRONIZERS
   sync_2ff u_commit_sync (
@@ -84,16 +87,62 @@ module config_shadow
   end
 
   // COMMITTED SET
+  // The global shadows launch the tightest paths into the loop and the bank
+  // enables, so they stay on the free-running clock.
   always_ff @(posedge clk) begin
     if (load_defaults) begin
       global_shadow_q <= GLOBAL_CFG_DEFAULT;
-      unit_shadow_q   <= {NUM_UNITS{UNIT_CFG_DEFAULT}};
       arm_shadow_q    <= 1'b0;
     end else if (commit_load) begin
       global_shadow_q <= cfg_xfer_global;
-      unit_shadow_q   <= cfg_xfer_unit;
       arm_shadow_q    <= cfg_xfer_arm;
     end
+  end
+
+  // UNIT SHADOWS
+  // Each unit's set is clocked through two gates. A gate opens while a COMMIT
+  // is pending or the ring side is in reset, which covers every load and is
+  // formed from registers only. The load condition still selects the next
+  // state, because it also depends on the sample reset.
+  assign commit_gate_open = !ring_rst_n || (commit_sync != commit_ack_q);
+
+  for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
+    logic        window_clk;
+    logic        qualify_clk;
+    logic [37:0] window_shadow_q;       // enable, outside, kind, group, low, high
+    logic [31:0] qualify_shadow_q;      // hysteresis, hold
+
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (commit_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (window_clk)
+    );
+
+    clock_gate u_qualify_gate (
+      .clk         (clk),
+      .enable      (commit_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (qualify_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (load_defaults) begin
+        window_shadow_q <= UNIT_CFG_DEFAULT[69:32];
+      end else if (commit_load) begin
+        window_shadow_q <= cfg_xfer_unit[u][69:32];
+      end
+    end
+
+    always_ff @(posedge qualify_clk) begin
+      if (load_defaults) begin
+        qualify_shadow_q <= UNIT_CFG_DEFAULT[31:0];
+      end else if (commit_load) begin
+        qualify_shadow_q <= cfg_xfer_unit[u][31:0];
+      end
+    end
+
+    assign unit_shadow[u] = {window_shadow_q, qualify_shadow_q};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,13 +154,49 @@ module config_shadow
   end
 
   // STATUS HOLDING REGISTERS
-  always_ff @(posedge clk) begin
+  // Five gates of at most 32 registers, open while a SNAPSHOT is pending.
+  // As for the shadows, the load condition selects the next state.
+  logic [4:0] status_clk;
+
+  assign snapshot_gate_open = snapshot_sync != snapshot_ack_q;
+
+  for (genvar g = 0; g < 5; g++) begin : g_status_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (snapshot_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (status_clk[g])
+    );
+  end
+
+  always_ff @(posedge status_clk[0]) begin
     if (snapshot_load) begin
-      status_xfer_state_q    <= capture_state;
-      status_xfer_index_q    <= capture_index;
+      status_xfer_state_q <= capture_state;
+      status_xfer_index_q <= capture_index;
+    end
+  end
+
+  always_ff @(posedge status_clk[1]) begin
+    if (snapshot_load) begin
       status_xfer_estimate_q <= estimate;
-      status_xfer_drift_q    <= drift;
-      status_xfer_lost_q     <= lost_count;
+    end
+  end
+
+  always_ff @(posedge status_clk[2]) begin
+    if (snapshot_load) begin
+      status_xfer_drift_q <= drift;
+    end
+  end
+
+  always_ff @(posedge status_clk[3]) begin
+    if (snapshot_load) begin
+      status_xfer_lost_low_q <= lost_count[NUM_UNITS/2-1:0];
+    end
+  end
+
+  always_ff @(posedge status_clk[4]) begin
+    if (snapshot_load) begin
+      status_xfer_lost_high_q <= lost_count[NUM_UNITS-1:NUM_UNITS/2];
     end
   end
 
@@ -119,13 +204,12 @@ module config_shadow
   assign commit_ack           = commit_ack_q;
   assign snapshot_ack         = snapshot_ack_q;
   assign global_shadow        = global_shadow_q;
-  assign unit_shadow          = unit_shadow_q;
   assign arm                  = commit_loaded_q && arm_shadow_q;
   assign lost_clear           = snapshot_load;
   assign status_xfer_state    = status_xfer_state_q;
   assign status_xfer_index    = status_xfer_index_q;
   assign status_xfer_estimate = status_xfer_estimate_q;
   assign status_xfer_drift    = status_xfer_drift_q;
-  assign status_xfer_lost     = status_xfer_lost_q;
+  assign status_xfer_lost     = {status_xfer_lost_high_q, status_xfer_lost_low_q};
 
 endmodule

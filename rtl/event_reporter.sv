@@ -4,6 +4,7 @@ module event_reporter #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic [NUM_UNITS-1:0]      fire,
   input  logic [NUM_UNITS-1:0]      hop_seen,
   input  logic [NUM_UNITS-1:0]      enable,
@@ -39,10 +40,10 @@ module event_reporter #(
   logic [NUM_UNITS-1:0]             arrival_fire_q;
   logic [NUM_UNITS-1:0]             arrival_hop_q;
   logic [NUM_UNITS-1:0]             pending_q;
-  slot_t [NUM_UNITS-1:0]            slot_q;
+  slot_t [NUM_UNITS-1:0]            slot_q;           // assembled from each unit's gated registers
   logic [NUM_UNITS-1:0][7:0]        lost_count_q;
   logic [GROUPS-1:0][NUM_UNITS-1:0] above_last_q;     // units after the last grant, per group
-  record_t [DEPTH-1:0]              buffer_q;         // entry 0 is the oldest record
+  record_t [DEPTH-1:0]              buffer_q;         // entry 0 is the oldest, assembled from gated registers
   logic [2:0]                       buffer_count_q;
   logic                             evt_valid_q;
 
@@ -163,6 +164,15 @@ module event_reporter #(
   assign fill = arrival_fire_q & (~pending_q | grant);
   assign loss = arrival_fire_q & pending_q & ~grant;
 
+  // A unit's slot changes only in a cycle with an arrival, as a fill or as a
+  // loss, so the arrival register opens the slot's clock gates. They are also
+  // open during reset, so that the registers are cleared by a clock edge when
+  // a simulation starts in reset without a falling reset edge. The hold path
+  // stays, so that test_mode, which opens every gate, changes no function.
+  logic [NUM_UNITS-1:0] slot_gate_open;
+
+  assign slot_gate_open = arrival_fire_q | {NUM_UNITS{!rst_n}};
+
   slot_t [NUM_UNITS-1:0] slot_next;
 
   always_comb begin
@@ -182,12 +192,49 @@ module event_reporter #(
     end
   end
 
+  for (genvar u = 0; u < NUM_UNITS; u++) begin : g_slot
+    logic        low_clk;
+    logic        high_clk;
+    logic [29:0] slot_low_q;            // kind, group, hop, lost, time_stamp[23:0]
+    logic [23:0] slot_high_q;           // time_stamp[47:24]
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (slot_gate_open[u]),
+      .test_enable (test_mode),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (slot_gate_open[u]),
+      .test_enable (test_mode),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_low_q <= '0;
+      end else begin
+        slot_low_q <= {slot_next[u][53:48], slot_next[u][23:0]};
+      end
+    end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_high_q <= '0;
+      end else begin
+        slot_high_q <= slot_next[u][47:24];
+      end
+    end
+
+    assign slot_q[u] = {slot_low_q[29:24], slot_high_q, slot_low_q[23:0]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= '0;
-      slot_q    <= '0;
     end else begin
-      slot_q <= slot_next;
       for (int u = 0; u < NUM_UNITS; u++) begin
         if (fill[u]) begin
           pending_q[u]          <= 1'b1;
@@ -252,17 +299,63 @@ module event_reporter #(
     count_shift = count_hold - 3'(evt_valid_q);
   end
 
+  // The entries are clocked through two gates each, open on a grant, while
+  // a record waits at the output and during reset. evt_ready arrives late
+  // from outside, so it only selects between the two next states and never
+  // reaches a gate.
+  record_t [DEPTH-1:0] buffer_next;
+  logic                buffer_gate_open;
+
+  assign buffer_next      = evt_ready ? buffer_shift : buffer_hold;
+  assign buffer_gate_open = push || evt_valid_q || !rst_n;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        low_clk;
+    logic        high_clk;
+    logic [33:0] entry_low_q;           // unit, kind, group, hop, lost, time_stamp[23:0]
+    logic [23:0] entry_high_q;          // time_stamp[47:24]
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (buffer_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (buffer_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_low_q <= '0;
+      end else begin
+        entry_low_q <= {buffer_next[i].unit, buffer_next[i].event_slot[53:48], buffer_next[i].event_slot.time_stamp[23:0]};
+      end
+    end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_high_q <= '0;
+      end else begin
+        entry_high_q <= buffer_next[i].event_slot.time_stamp[47:24];
+      end
+    end
+
+    assign buffer_q[i] = {entry_low_q[33:24], entry_high_q, entry_low_q[23:0]};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_q       <= '0;
       buffer_count_q <= '0;
       evt_valid_q    <= 1'b0;
     end else if (evt_ready) begin
-      buffer_q       <= buffer_shift;
       buffer_count_q <= count_shift;
       evt_valid_q    <= count_shift != '0;
     end else begin
-      buffer_q       <= buffer_hold;
       buffer_count_q <= count_hold;
       evt_valid_q    <= count_hold != '0;
     end

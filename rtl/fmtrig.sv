@@ -218,6 +218,7 @@ module fmtrig
   ) u_event_reporter (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
     .fire       (fire),
     .hop_seen   (hop_seen),
     .enable     (unit_enable),
@@ -303,6 +304,7 @@ module fmtrig
 
   // RING NODE AND WORKING REGISTERS
   logic                          ring_write;
+  logic                          ring_write_armed;
   logic [7:0]                    ring_address;
   logic [7:0]                    ring_write_data;
   logic [7:0]                    ring_read_data;
@@ -327,6 +329,7 @@ module fmtrig
     .ring_out       (ring_out),
     .ring_out_frame (ring_out_frame),
     .write          (ring_write),
+    .write_armed    (ring_write_armed),
     .address        (ring_address),
     .write_data     (ring_write_data),
     .read_data      (ring_read_data)
@@ -338,7 +341,9 @@ module fmtrig
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_rst_sync_n),
     .sample_rst_n         (rst_ring_n),
+    .test_mode            (test_mode),
     .write                (ring_write),
+    .write_armed          (ring_write_armed),
     .address              (ring_address),
     .write_data           (ring_write_data),
     .read_data            (ring_read_data),
@@ -362,6 +367,7 @@ module fmtrig
   ) u_config_shadow (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
+    .test_mode            (test_mode),
     .ring_rst_n           (ring_rst_clk_n),
     .commit_toggle        (commit_toggle),
     .cfg_xfer_global      (cfg_xfer_global),

@@ -7,6 +7,7 @@ module ring_node (
   output logic [7:0] ring_out,
   output logic       ring_out_frame,
   output logic       write,
+  output logic       write_armed,       // write's register term, for clock gate enables
   output logic [7:0] address,
   output logic [7:0] write_data,
   input  logic [7:0] read_data
@@ -100,6 +101,7 @@ module ring_node (
 
   // A write lands only if the frame ends right after the data byte.
   assign write          = write_pending_q && !ring_in_frame;
+  assign write_armed    = write_pending_q;
   assign address        = address_q;
   assign write_data     = write_data_q;
   assign ring_out       = ring_out_q;

@@ -7,7 +7,9 @@ module ring_regs
   input  logic                          ring_clk,
   input  logic                          ring_rst_n,
   input  logic                          sample_rst_n,        // sample reset as seen on ring_clk
+  input  logic                          test_mode,
   input  logic                          write,
+  input  logic                          write_armed,         // write without the frame term
   input  logic [7:0]                    address,
   input  logic [7:0]                    write_data,
   output logic [7:0]                    read_data,
@@ -58,7 +60,6 @@ module ring_regs
   global_cfg_t                   global_work_q;
   unit_cfg_t [NUM_UNITS-1:0]     unit_work;
   global_cfg_t                   cfg_xfer_global_q;
-  unit_cfg_t [NUM_UNITS-1:0]     cfg_xfer_unit_q;
   logic                          cfg_xfer_arm_q;
   logic                          commit_toggle_q;
   logic                          commit_queued_q;
@@ -70,16 +71,21 @@ module ring_regs
   logic [12:0]                   status_ring_index_q;
   logic [23:0]                   status_ring_estimate_q;
   logic [23:0]                   status_ring_drift_q;
-  logic [NUM_UNITS-1:0][7:0]     status_ring_lost_q;
+  logic [NUM_UNITS/2-1:0][7:0]   status_ring_lost_low_q;     // units 0 to 3
+  logic [NUM_UNITS/2-1:0][7:0]   status_ring_lost_high_q;    // units 4 to 7
+  logic [NUM_UNITS-1:0][7:0]     status_ring_lost;
   logic                          commit_ack_sync;
   logic                          snapshot_ack_sync;
   logic                          commit_write;
   logic                          commit_busy;
   logic                          commit_start;
+  logic                          commit_gate_open;
   logic                          snapshot_write;
   logic                          snapshot_busy;
   logic                          snapshot_start;
   logic                          snapshot_end;
+  logic [NUM_UNITS-1:0]          unit_window_open;
+  logic [NUM_UNITS-1:0]          unit_qualify_open;
   logic [3:0]                    unit_page;
   logic                          unit_space;
   logic [NUM_UNITS-1:0][7:0]     unit_read;
@@ -116,31 +122,80 @@ module ring_regs
     end
   end
 
+  // Each unit's working set is clocked through two gates, one for the bytes
+  // at offsets 0 to 4 and one for 5 to 8. A gate opens on a write to its
+  // bytes without the frame term of write, which comes from a port, and the
+  // write itself still selects the next state. Gates in front of registers
+  // with a reset also open during reset, so that a simulation that starts in
+  // reset without a falling reset edge clears them.
   for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
-    unit_cfg_t unit_work_q;
-    logic      unit_write;
+    logic        enable_q;
+    logic        outside_q;
+    logic [1:0]  kind_q;
+    logic [1:0]  group_q;
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic [15:0] hysteresis_q;
+    logic [15:0] hold_q;
+    logic        unit_write;
+    logic        unit_armed;
+    logic        window_clk;
+    logic        qualify_clk;
 
-    assign unit_write = write && unit_space && (unit_page == 4'(u));
+    assign unit_write           = write && unit_space && (unit_page == 4'(u));
+    assign unit_armed           = write_armed && unit_space && (unit_page == 4'(u));
+    assign unit_window_open[u]  = (unit_armed && (address[3:0] <= 4'h4)) || !ring_rst_n;
+    assign unit_qualify_open[u] = (unit_armed && (address[3:0] >= 4'h5) && (address[3:0] <= 4'h8)) || !ring_rst_n;
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    clock_gate u_window_gate (
+      .clk         (ring_clk),
+      .enable      (unit_window_open[u]),
+      .test_enable (test_mode),
+      .gated_clk   (window_clk)
+    );
+
+    clock_gate u_qualify_gate (
+      .clk         (ring_clk),
+      .enable      (unit_qualify_open[u]),
+      .test_enable (test_mode),
+      .gated_clk   (qualify_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
-        unit_work_q <= UNIT_CFG_DEFAULT;
+        enable_q  <= UNIT_CFG_DEFAULT.enable;
+        outside_q <= UNIT_CFG_DEFAULT.outside;
+        kind_q    <= UNIT_CFG_DEFAULT.kind;
+        group_q   <= UNIT_CFG_DEFAULT.group;
+        low_q     <= UNIT_CFG_DEFAULT.low;
+        high_q    <= UNIT_CFG_DEFAULT.high;
       end else if (unit_write) begin
         case (address[3:0])
           4'h0: begin
-            unit_work_q.enable  <= write_data[0];
-            unit_work_q.outside <= write_data[1];
-            unit_work_q.kind    <= write_data[3:2];
-            unit_work_q.group   <= write_data[5:4];
+            enable_q  <= write_data[0];
+            outside_q <= write_data[1];
+            kind_q    <= write_data[3:2];
+            group_q   <= write_data[5:4];
           end
-          4'h1: unit_work_q.low[7:0]         <= write_data;
-          4'h2: unit_work_q.low[15:8]        <= write_data;
-          4'h3: unit_work_q.high[7:0]        <= write_data;
-          4'h4: unit_work_q.high[15:8]       <= write_data;
-          4'h5: unit_work_q.hysteresis[7:0]  <= write_data;
-          4'h6: unit_work_q.hysteresis[15:8] <= write_data;
-          4'h7: unit_work_q.hold[7:0]        <= write_data;
-          4'h8: unit_work_q.hold[15:8]       <= write_data;
+          4'h1: low_q[7:0]   <= write_data;
+          4'h2: low_q[15:8]  <= write_data;
+          4'h3: high_q[7:0]  <= write_data;
+          4'h4: high_q[15:8] <= write_data;
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge qualify_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        hysteresis_q <= UNIT_CFG_DEFAULT.hysteresis;
+        hold_q       <= UNIT_CFG_DEFAULT.hold;
+      end else if (unit_write) begin
+        case (address[3:0])
+          4'h5: hysteresis_q[7:0]  <= write_data;
+          4'h6: hysteresis_q[15:8] <= write_data;
+          4'h7: hold_q[7:0]        <= write_data;
+          4'h8: hold_q[15:8]       <= write_data;
           default: ;
         endcase
       end
@@ -148,21 +203,20 @@ module ring_regs
 
     always_comb begin
       case (address[3:0])
-        4'h0:    unit_read[u] = {2'd0, unit_work_q.group, unit_work_q.kind, unit_work_q.outside,
-                                 unit_work_q.enable};
-        4'h1:    unit_read[u] = unit_work_q.low[7:0];
-        4'h2:    unit_read[u] = unit_work_q.low[15:8];
-        4'h3:    unit_read[u] = unit_work_q.high[7:0];
-        4'h4:    unit_read[u] = unit_work_q.high[15:8];
-        4'h5:    unit_read[u] = unit_work_q.hysteresis[7:0];
-        4'h6:    unit_read[u] = unit_work_q.hysteresis[15:8];
-        4'h7:    unit_read[u] = unit_work_q.hold[7:0];
-        4'h8:    unit_read[u] = unit_work_q.hold[15:8];
+        4'h0:    unit_read[u] = {2'd0, group_q, kind_q, outside_q, enable_q};
+        4'h1:    unit_read[u] = low_q[7:0];
+        4'h2:    unit_read[u] = low_q[15:8];
+        4'h3:    unit_read[u] = high_q[7:0];
+        4'h4:    unit_read[u] = high_q[15:8];
+        4'h5:    unit_read[u] = hysteresis_q[7:0];
+        4'h6:    unit_read[u] = hysteresis_q[15:8];
+        4'h7:    unit_read[u] = hold_q[7:0];
+        4'h8:    unit_read[u] = hold_q[15:8];
         default: unit_read[u] = '0;
       endcase
     end
 
-    assign unit_work[u] = unit_work_q;
+    assign unit_work[u] = {enable_q, outside_q, kind_q, group_q, low_q, high_q, hysteresis_q, hold_q};
   end
 
   // COMMIT, RING SIDE
@@ -201,14 +255,52 @@ module ring_regs
     if (commit_start) begin
       cfg_xfer_global_q            <= global_work_q;
       cfg_xfer_global_q.post_count <= post_clamped;
-      cfg_xfer_unit_q              <= unit_work;
       cfg_xfer_arm_q               <= commit_queued_arm_q || (commit_write && write_data[0]);
     end
   end
 
+  // The units' transfer registers are clocked through two gates a unit, open
+  // when a COMMIT can start, without the frame term of write. commit_start
+  // still selects the next state.
+  assign commit_gate_open = ((write_armed && (address == ADDR_COMMIT)) || commit_queued_q) && !commit_busy;
+
+  for (genvar u = 0; u < NUM_UNITS; u++) begin : g_xfer
+    logic        window_clk;
+    logic        qualify_clk;
+    logic [37:0] cfg_xfer_window_q;     // enable, outside, kind, group, low, high
+    logic [31:0] cfg_xfer_qualify_q;    // hysteresis, hold
+
+    clock_gate u_window_gate (
+      .clk         (ring_clk),
+      .enable      (commit_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (window_clk)
+    );
+
+    clock_gate u_qualify_gate (
+      .clk         (ring_clk),
+      .enable      (commit_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (qualify_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (commit_start) begin
+        cfg_xfer_window_q <= unit_work[u][69:32];
+      end
+    end
+
+    always_ff @(posedge qualify_clk) begin
+      if (commit_start) begin
+        cfg_xfer_qualify_q <= unit_work[u][31:0];
+      end
+    end
+
+    assign cfg_xfer_unit[u] = {cfg_xfer_window_q, cfg_xfer_qualify_q};
+  end
+
   assign commit_toggle   = commit_toggle_q;
   assign cfg_xfer_global = cfg_xfer_global_q;
-  assign cfg_xfer_unit   = cfg_xfer_unit_q;
   assign cfg_xfer_arm    = cfg_xfer_arm_q;
 
   // SNAPSHOT, RING SIDE
@@ -240,21 +332,66 @@ module ring_regs
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // The ring side's status copy is clocked through five gates, open in the
+  // cycle that ends a SNAPSHOT and during reset. The load still goes through
+  // snapshot_end at each D input, where the crossing's qualifier is expected.
+  logic [4:0] status_clk;
+  logic       status_gate_open;
+
+  assign status_gate_open = snapshot_end || !ring_rst_n;
+
+  for (genvar g = 0; g < 5; g++) begin : g_status_gate
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (status_gate_open),
+      .test_enable (test_mode),
+      .gated_clk   (status_clk[g])
+    );
+  end
+
+  always_ff @(posedge status_clk[0] or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      status_ring_state_q    <= '0;
-      status_ring_index_q    <= '0;
-      status_ring_estimate_q <= '0;
-      status_ring_drift_q    <= '0;
-      status_ring_lost_q     <= '0;
+      status_ring_state_q <= '0;
+      status_ring_index_q <= '0;
     end else if (snapshot_end) begin
-      status_ring_state_q    <= status_xfer_state;
-      status_ring_index_q    <= status_xfer_index;
-      status_ring_estimate_q <= status_xfer_estimate;
-      status_ring_drift_q    <= status_xfer_drift;
-      status_ring_lost_q     <= status_xfer_lost;
+      status_ring_state_q <= status_xfer_state;
+      status_ring_index_q <= status_xfer_index;
     end
   end
+
+  always_ff @(posedge status_clk[1] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_ring_estimate_q <= '0;
+    end else if (snapshot_end) begin
+      status_ring_estimate_q <= status_xfer_estimate;
+    end
+  end
+
+  always_ff @(posedge status_clk[2] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_ring_drift_q <= '0;
+    end else if (snapshot_end) begin
+      status_ring_drift_q <= status_xfer_drift;
+    end
+  end
+
+  always_ff @(posedge status_clk[3] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_ring_lost_low_q <= '0;
+    end else if (snapshot_end) begin
+      status_ring_lost_low_q <= status_xfer_lost[NUM_UNITS/2-1:0];
+    end
+  end
+
+  always_ff @(posedge status_clk[4] or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_ring_lost_high_q <= '0;
+    end else if (snapshot_end) begin
+      status_ring_lost_high_q <= status_xfer_lost[NUM_UNITS-1:NUM_UNITS/2];
+    end
+  end
+
+  assign status_ring_lost = {status_ring_lost_high_q, status_ring_lost_low_q};
 
   assign snapshot_toggle = snapshot_toggle_q;
 
@@ -290,7 +427,7 @@ module ring_regs
     endcase
     for (int u = 0; u < NUM_UNITS; u++) begin
       if (address == {PAGE_LOST, 4'(u)}) begin
-        read_data = status_ring_lost_q[u];
+        read_data = status_ring_lost[u];
       end
       if (unit_space && (unit_page == 4'(u))) begin
         read_data = unit_read[u];

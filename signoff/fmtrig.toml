@@ -73,7 +73,7 @@ reason = "COMMIT and SNAPSHOT toggles and their acknowledges, each through a two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_regs.cfg_xfer_*"]
+from = ["u_ring_regs.cfg_xfer_*", "u_ring_regs.g_xfer*"]
 reason = "the COMMIT transfer register holds still until the acknowledge returns, and the shadow registers load it on the synchronized toggle"
 
 [[crossing]]
