@@ -257,6 +257,8 @@ signoff-base: gds final
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_latency.py $(SIGNOFF_REPORT) || failed="$$failed latency"; \
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN) --out $(OUT)/reports/power_breakdown.rst || \
+		failed="$$failed power-breakdown"; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-layout-bad || failed="$$failed check-layout-bad"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb || failed="$$failed scan"; \
@@ -277,6 +279,8 @@ signoff-eco: eco-layout
 		failed="$$failed power-sources"; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_latency.py $(ECO_SIGNOFF_REPORT) || failed="$$failed latency"; \
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN)_eco --out $(ECO_DIR)/reports/power_breakdown.rst || \
+		failed="$$failed power-breakdown"; \
 	$(PYTHON) scripts/check_clock_tree.py --odb $(ECO_DIR)/final.odb --spef '$(ECO_DIR)/final_{corner}.spef' \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \
