@@ -19,16 +19,44 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# REGISTER GROUP GATES
+# Each clock gate of a register group moves to the centre of the registers
+# that it clocks, so that its branch is as short as a free leaf. The bank
+# gates stay where global placement held them, at their SRAM's pin edge.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] eq "FIRM"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks == 0} { error "cts: clock gate [$inst getName] drives no register" }
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved_gates
+}
+puts "cts: $moved_gates clock gates moved to the centre of their registers"
+detailed_placement
+
 # CLOCK TREE
 # Leaf clusters of at most 7 sinks keep every leaf under the Liberty fanout
 # limit of 8 with one slot free for later flops. Long segments of the tree get
-# a buffer every 300 um.
+# a buffer every 300 um. A leaf buffer drives at most seven clock pins within
+# 50 um, about 30 fF, which sg13g2_buf_4 drives with a slew under 0.15 ns at
+# the slow corner. The tree builder's default was sg13g2_buf_16 everywhere,
+# and the leaves alone took 14 mW of the 1.0 release's 63.5 mW.
 set cluster_size 7
 set buffer_distance 300
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -distance_between_buffers $buffer_distance \
@@ -171,11 +199,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Setup and hold at the slow and fast corners together, with some hold
-# margin left for the change from placement to extracted parasitics.
+# Setup and hold at the slow and fast corners together. Hold is repaired here
+# only to zero, and not on paths with less than 0.3 ns of setup: the 1.0
+# release's margin of 0.12 ns on placement parasitics put two delay cells on
+# a branch that its worst setup path shared with a short one. The post-route
+# stage repairs hold with its margin on extracted parasitics.
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length 500
 repair_timing -setup -setup_margin 0.10 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 0.12 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.0 -setup_margin 0.3 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,11 +7,14 @@ set dbu [$block getDefUnits]
 set site_width 0.48
 set row_height 3.78
 
-# DIE SIZE FROM THE NETLIST
-# Standard cells and the SRAMs fill the target share of the core, and the die
-# is a 2:1 rectangle, long east-west. The margins keep the pins clear of the
+# DIE SIZE
+# The outline was sized at RTL freeze from that netlist: standard cells and
+# the SRAMs filled 53% of the core, on a 2:1 die long east-west, which gave
+# 324 rows. It is fixed since, so a later netlist keeps the outline and only
+# the utilization it reports changes. The margins keep the pins clear of the
 # rows and put the core's corner on the site and row grid.
 set target_utilization 0.53
+set rows 324
 set margin_x 10.08
 set margin_y 11.34
 set cell_area 0.0
@@ -27,12 +30,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# (2h - 2mx)(h - 2my) = core area, solved for the die height h
-set b [expr {4 * $margin_y + 2 * $margin_x}]
-set die_height [expr {($b + sqrt($b**2 - 8 * (4 * $margin_x * $margin_y - $core_target))) / 4}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 set die_width [expr {2 * $die_height}]
 

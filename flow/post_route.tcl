@@ -38,8 +38,8 @@ proc net_signatures {} {
 
 # REPAIR
 # Every cell already placed is locked, so only new and resized cells move
-# when they are legalized. Slew and capacitance first, then hold with a
-# margin for the fast corner's port and SRAM input paths, then setup.
+# when they are legalized. Slew and capacitance first, then setup, then hold
+# with a margin for the fast corner's port and SRAM input paths.
 remove_fillers
 set before [net_signatures]
 set locked [dict create]
@@ -75,8 +75,11 @@ foreach line [split [read $slew_report] \n] {
 close $slew_report
 puts "post route: $slew_buffers buffers on long nets left over"
 
-repair_timing -hold -hold_margin 0.07 -max_buffer_percent 5
+# Setup goes before hold here, because the cells that setup repair sizes up
+# shortened short paths too: in power_pass1 two SRAM data inputs ended at
+# +0.047 ns of hold after a hold repair to 0.07 ns.
 repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.25 -max_buffer_percent 5
 
 # Resized cells may now overlap their neighbours, so they move with the new
 # ones, those held at the SRAM pin edges included.
