@@ -143,3 +143,61 @@ plusargs in ``design.json``.
        a sample reset is performed after it.
      - ``test=reset_sweep`` (reset in each cycle of a transfer),
        ``test=ring`` (queued COMMIT)
+
+Release 1.1 power recovery
+--------------------------
+
+The plan for release 1.1 (clock gates on the register groups that load
+rarely, smaller clock tree buffers, hold repair on extracted parasitics)
+was reviewed against the requirements, the plan and the released
+specification and scripts before work began. Five faults were found, each
+with a failing case, and the plan was corrected for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - PR-1
+     - The event buffer loads on a pop, ``evt_valid && evt_ready``, so
+       ``evt_ready`` (4.3 ns outside budget) would reach a clock gate's
+       enable, which is sampled ahead of the 232 buffer registers. Its path
+       (+0.32 ns in 1.0) would go below the margin.
+     - Gate enables come from registers only. The buffer's gates open on
+       ``push || evt_valid_q``, and ``evt_ready`` only selects the next
+       state. The ring gates leave out ``ring_in_frame`` likewise.
+     - ``evt_ready`` paths in the sign-off setup reports of both
+       revisions (``runs/power_base.rst``, ``runs/power_eco.rst``); the
+       locked bench's twelve runs, which check every event record against
+       the model
+   * - PR-2
+     - The global shadows launch the worst paths into the loop registers
+       (+0.496 ns) and the bank enables (+0.474 ns). Gating them delays
+       their launch by the gate's delay.
+     - The global shadows stay on the free tree.
+     - worst paths into the loop registers in sign-off's reports
+       (``runs/timing_base.rst``, ``runs/timing_eco.rst``)
+   * - PR-3
+     - One gate for each enable would drive hundreds of registers three
+       buffer levels below the gate, against one level below a bank gate,
+       with 0.07 ns of skew headroom.
+     - No gate clocks more than 38 registers. Gates are split by register
+       group in the RTL and placed at the centre of their registers
+       before the tree is built.
+     - ``check_clock_tree.py`` on both final layouts, clock tree picture
+       ``runs/clock_tree_power.png``
+   * - PR-4
+     - A spacing-only rule on the clock trunk would stop the post-route
+       and ECO stages, which refuse any non-default rule, for about
+       0.2 mW.
+     - The trunk keeps the default rule.
+     - the post-route and ECO stages' rule check in both runs
+   * - PR-5
+     - The Liberty views are written from an SDC that keeps the 0.95/1.05
+       derates, so a chip that applies 5% to them may count it twice.
+     - An arc of each corner is compared with sign-off's path before the
+       integration notes state whether the arcs hold the derate.
+     - integration notes, hand-off views (arc table)

@@ -114,8 +114,10 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision is the RTL frozen at commit 73ab98e. LOOP_CTRL bits 7
-  to 3 are reserved, read as 0 and ignore writes.
+* The base revision is the RTL of commit 01c7091 (release 1.1), which is
+  the RTL frozen at commit 73ab98e with the clock gates of the register
+  groups added. LOOP_CTRL bits 7 to 3 are reserved, read as 0 and ignore
+  writes.
 * The ECO revision adds the hop hold (specification, hop hold). LOOP_CTRL
   bits 7 to 3 hold HOP_HOLD, the number of valid samples (0 to 31) for which
   the tracking loop holds its estimate and drift after a frequency-edge
@@ -145,14 +147,80 @@ and ``make views-eco`` those of the ECO revision into
 ``build/eco_layout/views``:
 
 * GDS and an abstract LEF (pins on Metal2 and Metal3, supply pins on
-  TopMetal1, every layer up to TopMetal1 blocked over the outline);
+  TopMetal1, every layer up to TopMetal1 blocked over the outline, antenna
+  areas on every signal pin);
 * the final netlist, without and with supply pins;
 * SPEF for the slow, typical and fast corners, extracted with the kit's
   rules and the capacitance scaled by 1.12 and 0.88 at the slow and fast
   corners;
 * Liberty for each corner, each written with that corner alone loaded and
-  without the SDC's driving cells, since the chip times its own drivers;
+  without the SDC's driving cells and port loads, since the chip times its
+  own drivers and loads;
 * SDC for the ``func`` and ``shift`` modes.
 
-The abstract carries no antenna data. The chip must protect the nets that
-cross the block's edge with diodes of its own.
+Each signal pin of the abstract carries the antenna areas of its net inside
+the block, given on the pin's own layer. An input pin gives the gate area of
+the cell inputs that its net reaches (``ANTENNAGATEAREA`` under the
+``OXIDE1`` model), and an output pin the diffusion area of the buffer that
+drives it (``ANTENNADIFFAREA``). The areas come from the kit's cell views as
+the routed database holds them. No input net has a diode or a driver inside
+the block, so the input pins carry no diffusion area. In the base the gate
+areas run from 0.1092 square microns (the hold buffers behind ``iq_*``,
+``evt_ready`` and ``rd_ready``) to 1.4508 (the clock buffers behind ``clk``
+and ``ring_clk``), and every output gives 0.7086. The chip's antenna check
+must read the abstract with these areas and protect the nets that fail with
+diodes of its own. The abstract gives no partial metal areas, so that check
+counts only the chip's own wiring on these nets.
+
+The Liberty arcs carry no OCV derate. ``write_timing_model`` sets the SDC's
+derates aside while it times the block, and a model written from the same
+SDC without them is identical at every corner. The arcs of the 1.0 views
+were compared with OpenSTA runs on the release database (``final.odb`` with
+``final_<corner>.spef``) under the views' own model SDC, with and without
+the 0.95/1.05 derate, and with sign-off's paths through the same pins
+(figures in ns):
+
+=============================  ======  ========  ==========  =========  ========
+arc                            corner  1.0 view  no derate   0.95/1.05  sign-off
+=============================  ======  ========  ==========  =========  ========
+``evt_ready`` fall, setup      slow    1.518     1.518       1.764      1.682
+``evt_ready`` fall, setup      typ     0.810     0.810       0.966      0.915
+``evt_ready`` fall, setup      fast    0.423     0.423       0.526      0.495
+``clk`` to ``trig_out`` rise   slow    4.291     4.291       4.505      4.597
+``clk`` to ``trig_out`` rise   typ     2.738     2.738       2.874      2.931
+``clk`` to ``trig_out`` rise   fast    1.850     1.846       1.938      1.972
+=============================  ======  ========  ==========  =========  ========
+
+The view's clock-to-output figure is its table read at the pin's own
+capacitance. The sign-off column keeps the functional SDC's driving cell on
+``clk`` and its 10 fF load on ``trig_out``, which the views leave to the
+chip. Its ``evt_ready`` figures are read from sign-off's setup reports
+(data delay less capture latency plus setup time). Its ``trig_out`` figures
+are the arrivals of an OpenSTA run with the functional SDC and the derate,
+which gives sign-off's slack (1.823 ns at the slow corner) to the
+picosecond.
+
+The base's 1.0 views were written from an older copy of the model SDC that
+still drove the data inputs, and the views of both revisions kept the SDC's
+port loads, which the nets' delays hold although ``write_timing_model`` sets
+the loads aside. At the slow corner the loads added up to 0.10 ns to the
+clock-to-output arcs (``rd_valid``), and the driving cells moved the input
+checks by up to 0.07 ns (``rd_ready`` hold). The flow now leaves both out,
+and a slow view of the base written so gives 1.496 ns for the ``evt_ready``
+setup and 4.245 ns from ``clk`` to ``trig_out``, the same as the run without
+derate under its SDC. The views of both revisions must be written again.
+
+The chip's timing applies its own derate to the arcs, so it is counted once:
+
+* The clock-to-output arcs are cell delays, which the chip's
+  ``-cell_delay`` derate scales, late 1.05 in setup and early 0.95 in hold.
+  An OpenSTA top around the new slow view, with propagated clocks and a late
+  derate of 1.05, gives 4.457 ns from ``clk`` to ``trig_out``, which is the
+  block's own path with 5% OCV.
+* The setup and hold arcs of the inputs are timing checks, which a
+  ``-cell_delay`` derate does not reach. They hold the block's input paths
+  at nominal delay, so the ``evt_ready`` setup arc is 0.25, 0.15 and
+  0.10 ns below its OCV value at the slow, typical and fast corners.
+  Sign-off times these paths with 5% OCV against the port budgets above,
+  so the chip must deliver every input within its budget and never spend
+  the arcs' remaining margin on its own paths.

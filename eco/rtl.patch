@@ -1,5 +1,5 @@
 diff --git a/rtl/fmtrig.sv b/rtl/fmtrig.sv
-index 1d71921..2f5ba11 100644
+index 7886612..31095b9 100644
 --- a/rtl/fmtrig.sv
 +++ b/rtl/fmtrig.sv
 @@ -125,6 +125,7 @@ module fmtrig
@@ -61,7 +61,7 @@ index d8a1ddc..7a8492c 100644
      1'b0,          // loop_hold
      1'b0,          // overrange_hold
      1'b0,          // squelch_hold
-diff --git b/rtl/hop_hold.sv b/rtl/hop_hold.sv
+diff --git a/rtl/hop_hold.sv b/rtl/hop_hold.sv
 new file mode 100644
 index 0000000..8b512ea
 --- /dev/null
@@ -110,10 +110,10 @@ index 0000000..8b512ea
 +
 +endmodule
 diff --git a/rtl/ring_regs.sv b/rtl/ring_regs.sv
-index b223bc1..6b5a1ff 100644
+index 25a8370..4f0b278 100644
 --- a/rtl/ring_regs.sv
 +++ b/rtl/ring_regs.sv
-@@ -98,6 +98,7 @@ module ring_regs
+@@ -104,6 +104,7 @@ module ring_regs
            global_work_q.loop_hold      <= write_data[0];
            global_work_q.overrange_hold <= write_data[1];
            global_work_q.squelch_hold   <= write_data[2];
@@ -121,7 +121,7 @@ index b223bc1..6b5a1ff 100644
          end
          ADDR_LOOP_GAIN: begin
            global_work_q.gain_k1 <= write_data[3:0];
-@@ -266,8 +267,8 @@ module ring_regs
+@@ -403,8 +404,8 @@ module ring_regs
        ADDR_UNITS:        read_data = 8'(NUM_UNITS);
        ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_n, snapshot_busy || snapshot_queued_q,
                                        commit_busy || commit_queued_q};

@@ -32,8 +32,9 @@ $(VIEW_GDS): $(OUT)/hash/views_gds
 views-gds: $(VIEW_GDS)
 
 # ABSTRACT
-# The abstract carries no antenna data, so the top must protect the nets that
-# cross the block's edge with diodes of its own.
+# Each signal pin carries the gate area of the cell inputs that its net
+# reaches inside the block, or the diffusion area of the cell that drives it,
+# so the top can check the nets that it routes to the pins.
 $(OUT)/hash/views_lef: $(OUT)/final.odb flow/views_lef.tcl FORCE
 	@$(call update_hash)
 
@@ -63,14 +64,20 @@ $(VIEW_SPEFS): $(VIEW_DIR)/$(DESIGN)_%.spef: $(OUT)/final.spef
 views-spef: $(VIEW_SPEFS)
 
 # LIBERTY
-# A timing model counts the driving cells of the SDC into every arc, and the
-# top times its own drivers again, so the models read a copy of the
-# functional SDC without them.
-$(VIEW_TIMING_SDC): constraints/func.sdc
+# A timing model counts the driving cells and port loads of the SDC into its
+# arcs, and the top times its own drivers and loads again, so the models read
+# a copy of the functional SDC without them. write_timing_model sets the port
+# loads aside, but the net delays that it reuses were reduced with them, so
+# they must go from the file. It sets the derates aside as well, so the arcs
+# carry no OCV derate. The copy also depends on this file, which holds the
+# filter.
+VIEW_MODEL_LEFT_OUT := set_driving_cell set_load
+
+$(VIEW_TIMING_SDC): constraints/func.sdc flow/views.mk
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	@if ! grep -q '^set_driving_cell' $<; then \
-		echo "$<: no set_driving_cell line left out, so the model SDC was not checked"; rm -f $@; exit 1; fi
+	grep -v $(foreach command,$(VIEW_MODEL_LEFT_OUT),-e '^$(command) ') $< > $@
+	@for command in $(VIEW_MODEL_LEFT_OUT); do if ! grep -q "^$$command " $<; then \
+		echo "$<: no $$command line left out, so the model SDC was not checked"; rm -f $@; exit 1; fi; done
 
 # Each corner is written in a session with only its own Liberty loaded. With
 # several corners in one session the fast model takes the slow corner's

@@ -93,3 +93,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# POWER
+# Release 1.1 takes the workload power at least 15% below release 1.0 (63.5 mW).
+[[goal]]
+figure = "power_mw"
+max = 54.0

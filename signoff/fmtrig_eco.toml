@@ -20,8 +20,8 @@ except = ["u_hop_hold.*",
     "u_ring_regs.cfg_xfer_global_q*71*", "u_ring_regs.cfg_xfer_global_q*72*",
     "u_ring_regs.global_work_q*68*", "u_ring_regs.global_work_q*69*", "u_ring_regs.global_work_q*70*",
     "u_ring_regs.global_work_q*71*", "u_ring_regs.global_work_q*72*",
-    "_42999_", "_42677_", "_53374_", "_42998_", "_42895_", "_42676_", "_42997_", "_42894_", "_42661_", "_42996_"]
-reason = "the ECO's 21 new flops join existing clock leaves, and the ten gates of the old loop_hold_q and ring readback cones that lost every load are removed"
+    "_41947_", "_41845_", "_59263_", "_41754_", "_41844_", "_41746_", "_41753_", "_41757_"]
+reason = "the ECO's 21 new flops join existing clock leaves, and the eight gates of the old loop_hold_q and ring readback cones that lost every load are removed"
 
 [[goal]]
 figure = "cells_moved"
@@ -93,7 +93,7 @@ reason = "COMMIT and SNAPSHOT toggles and their acknowledges, each through a two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_regs.cfg_xfer_*"]
+from = ["u_ring_regs.cfg_xfer_*", "u_ring_regs.g_xfer*"]
 reason = "the COMMIT transfer register holds still until the acknowledge returns, and the shadow registers load it on the synchronized toggle"
 
 [[crossing]]
@@ -113,3 +113,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# POWER
+# Release 1.1 takes the workload power at least 15% below release 1.0 (62.8 mW).
+[[goal]]
+figure = "power_mw"
+max = 53.4
