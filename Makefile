@@ -240,6 +240,9 @@ signoff-early: $(OUT)/3_2_scan_stitch.odb
 # of them failed.
 SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-base signoff-eco power-sources
 power-sources: $(OUT)/final.odb scripts/power_sources.tcl
 	$(call run,POWER_ODB=$(OUT)/final.odb POWER_TOML=$(OUT)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl,power_sources)
@@ -255,7 +258,7 @@ signoff:
 signoff-base: gds final
 	@failed=""; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_latency.py $(SIGNOFF_REPORT) || failed="$$failed latency"; \
 	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN) --out $(OUT)/reports/power_breakdown.rst || \
 		failed="$$failed power-breakdown"; \
@@ -277,7 +280,7 @@ signoff-eco: eco-layout
 	POWER_ODB=$(ECO_DIR)/final.odb POWER_TOML=$(ECO_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
 		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(DESIGN)_power.toml $(ECO_DIR)/power_sources.toml || \
 		failed="$$failed power-sources"; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(PYTHON) scripts/check_latency.py $(ECO_SIGNOFF_REPORT) || failed="$$failed latency"; \
 	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN)_eco --out $(ECO_DIR)/reports/power_breakdown.rst || \
 		failed="$$failed power-breakdown"; \
