@@ -161,14 +161,16 @@ module ring_regs
       .gated_clk   (qualify_clk)
     );
 
+    // The reset values are bit selects of the default set, since Icarus takes
+    // no member select on a parameter.
     always_ff @(posedge window_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
-        enable_q  <= UNIT_CFG_DEFAULT.enable;
-        outside_q <= UNIT_CFG_DEFAULT.outside;
-        kind_q    <= UNIT_CFG_DEFAULT.kind;
-        group_q   <= UNIT_CFG_DEFAULT.group;
-        low_q     <= UNIT_CFG_DEFAULT.low;
-        high_q    <= UNIT_CFG_DEFAULT.high;
+        enable_q  <= UNIT_CFG_DEFAULT[69];
+        outside_q <= UNIT_CFG_DEFAULT[68];
+        kind_q    <= UNIT_CFG_DEFAULT[67:66];
+        group_q   <= UNIT_CFG_DEFAULT[65:64];
+        low_q     <= UNIT_CFG_DEFAULT[63:48];
+        high_q    <= UNIT_CFG_DEFAULT[47:32];
       end else if (unit_write) begin
         case (address[3:0])
           4'h0: begin
@@ -188,8 +190,8 @@ module ring_regs
 
     always_ff @(posedge qualify_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
-        hysteresis_q <= UNIT_CFG_DEFAULT.hysteresis;
-        hold_q       <= UNIT_CFG_DEFAULT.hold;
+        hysteresis_q <= UNIT_CFG_DEFAULT[31:16];
+        hold_q       <= UNIT_CFG_DEFAULT[15:0];
       end else if (unit_write) begin
         case (address[3:0])
           4'h5: hysteresis_q[7:0]  <= write_data;
