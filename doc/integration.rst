@@ -92,15 +92,16 @@ Test
 * Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``. The SRAMs are in no chain and have
   their BIST ports tied off.
-* The ECO's flops join chains 1 and 7, so the chain lengths differ between
-  the revisions. A shift must run for the longest chain of the revision.
+* The ECO's flops join chains 1, 2 and 7, so the chain lengths differ
+  between the revisions. A shift must run for the longest chain of the
+  revision. The lengths below are those of release 1.1.
 
 ======  ==========  ====  ====
 chain   clock       base  ECO
 ======  ==========  ====  ====
 0       clk         565   565
-1       clk         566   577
-2       clk         565   565
+1       clk         566   573
+2       clk         565   569
 3       clk         566   566
 4       clk         565   565
 5       clk         566   566
@@ -114,10 +115,10 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision is the RTL of commit 01c7091 (release 1.1), which is
+* The base revision is the RTL of commit f985470 (release 1.1), which is
   the RTL frozen at commit 73ab98e with the clock gates of the register
-  groups added. LOOP_CTRL bits 7 to 3 are reserved, read as 0 and ignore
-  writes.
+  groups added (commits 01c7091 and f985470). LOOP_CTRL bits 7 to 3 are
+  reserved, read as 0 and ignore writes.
 * The ECO revision adds the hop hold (specification, hop hold). LOOP_CTRL
   bits 7 to 3 hold HOP_HOLD, the number of valid samples (0 to 31) for which
   the tracking loop holds its estimate and drift after a frequency-edge

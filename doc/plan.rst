@@ -486,9 +486,9 @@ The RTL is frozen at commit 73ab98e, and with it the outline: a die of
 2,494.80 x 1,247.40 um (3.112 mm2) and a core of 2,474.40 x 1,224.72 um.
 Later changes to the function go in as ECOs on the routed database. The
 clock gates of release 1.1 changed the RTL after the freeze for power
-alone (commit 01c7091), with the function and the outline unchanged. The
-floorplan script now keeps the outline's 324 rows whatever the netlist's
-area.
+alone (commits 01c7091 and f985470), with the function and the outline
+unchanged. The floorplan script now keeps the outline's 324 rows whatever
+the netlist's area.
 
 Data flows west to east, so the plan follows it:
 

@@ -110,7 +110,7 @@ index 0000000..8b512ea
 +
 +endmodule
 diff --git a/rtl/ring_regs.sv b/rtl/ring_regs.sv
-index 25a8370..4f0b278 100644
+index 013f14f..27d91be 100644
 --- a/rtl/ring_regs.sv
 +++ b/rtl/ring_regs.sv
 @@ -104,6 +104,7 @@ module ring_regs
@@ -121,7 +121,7 @@ index 25a8370..4f0b278 100644
          end
          ADDR_LOOP_GAIN: begin
            global_work_q.gain_k1 <= write_data[3:0];
-@@ -403,8 +404,8 @@ module ring_regs
+@@ -405,8 +406,8 @@ module ring_regs
        ADDR_UNITS:        read_data = 8'(NUM_UNITS);
        ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_n, snapshot_busy || snapshot_queued_q,
                                        commit_busy || commit_queued_q};
