@@ -169,17 +169,18 @@ with a failing case, and the plan was corrected for all of them.
      - Gate enables come from registers only. The buffer's gates open on
        ``push || evt_valid_q``, and ``evt_ready`` only selects the next
        state. The ring gates leave out ``ring_in_frame`` likewise.
-     - ``evt_ready`` paths in the sign-off setup reports of both
-       revisions (``runs/power_base.rst``, ``runs/power_eco.rst``); the
-       locked bench's twelve runs, which check every event record against
-       the model
+     - sign-off's setup reports of both revisions: no ``evt_ready`` path
+       among the ten worst endpoints, all above +0.407 ns against +0.318
+       in 1.0 (``runs/timing_base_1_1.rst``, ``runs/timing_eco_1_1.rst``);
+       the locked bench's twelve runs, which check every event record
+       against the model
    * - PR-2
      - The global shadows launch the worst paths into the loop registers
        (+0.496 ns) and the bank enables (+0.474 ns). Gating them delays
        their launch by the gate's delay.
      - The global shadows stay on the free tree.
      - worst paths into the loop registers in sign-off's reports
-       (``runs/timing_base.rst``, ``runs/timing_eco.rst``)
+       (``runs/timing_base_1_1.rst``, ``runs/timing_eco_1_1.rst``)
    * - PR-3
      - One gate for each enable would drive hundreds of registers three
        buffer levels below the gate, against one level below a bank gate,

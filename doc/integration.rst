@@ -209,7 +209,8 @@ clock-to-output arcs (``rd_valid``), and the driving cells moved the input
 checks by up to 0.07 ns (``rd_ready`` hold). The flow now leaves both out,
 and a slow view of the base written so gives 1.496 ns for the ``evt_ready``
 setup and 4.245 ns from ``clk`` to ``trig_out``, the same as the run without
-derate under its SDC. The views of both revisions must be written again.
+derate under its SDC. The views of release 1.0 must be written again with
+the flow of 1.1.
 
 The chip's timing applies its own derate to the arcs, so it is counted once:
 

@@ -1,41 +1,71 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``fmtrig`` is the commit tagged ``v1.0``. It holds both
+A release of ``fmtrig`` is a commit of this repository. Each holds both
 revisions of the block, each built from that commit by ``make``:
 
-* the base revision, the RTL frozen at commit 73ab98e, placed and routed
-  by the flow (``make gds final``),
+* the base revision, placed and routed by the flow (``make gds final``),
 * the ECO revision with the hop hold, patched into the base's routed
   database by ``flow/eco.tcl`` (``make eco-layout``).
-
-Contents
---------
-
-=======================  ====================================================
-item                     where
-=======================  ====================================================
-specification            ``doc/plan.rst``, ``doc/interface.rst``
-integration notes        ``doc/integration.rst``
-design review            ``doc/design_review.rst``
-RTL, base                ``rtl/``, ``design.json``
-RTL, ECO                 ``eco/rtl.patch``, ``eco/design.json``
-testbench and cases      ``tb/``, ``eco/tb.patch``, ``tests/cases/``
-constraints              ``constraints/func.sdc``, ``constraints/shift.sdc``
-flow and ECO scripts     ``flow/``, ``Makefile``, ``eco/*.mk``
-sign-off configurations  ``signoff/fmtrig.toml``, ``signoff/fmtrig_eco.toml``
-run records              ``runs/``
-=======================  ====================================================
 
 GDS, LEF, Liberty, netlists, SPEF and the SDC of each mode are build
 products and are not committed. ``make views`` and ``make views-eco``
 write them from the final databases, as the integration notes describe.
+To rebuild a release, check out its commit into an empty folder and run
+``make signoff``, which builds both revisions and runs sign-off and every
+own check on them.
 
-Sign-off
---------
+=======  ==========  ==========================================================
+release  commit      change
+=======  ==========  ==========================================================
+1.0      0bc249c     first release, both revisions signed off
+1.1      see below   power recovery at unchanged targets, hand-off view fixes
+=======  ==========  ==========================================================
 
-Both revisions pass ``signoff run --release`` and every check of the
-project's own. The figures are in the README and in ``runs/signoff.csv``.
+Release 1.1
+-----------
+
+Release 1.1 is the commit that adds this section to the release notes.
+Every file that builds or judges the design is as in commit afc17ad, and
+the commits after it change only documents and run records. A clean
+checkout of afc17ad passed ``make signoff`` with every own check
+(``runs/signoff_release_clean.rst``); its sign-off record
+(``runs/signoff.csv``) comes from ``make signoff SIGNOFF_FLAGS=--record``
+in a clean checkout of commit ad99d24, whose design files differ from
+afc17ad's only by the reset values of commit f985470, which synthesise to
+the same netlist.
+
+Release 1.1 takes the workload power of both revisions down by about a
+third, with every target and margin of 1.0 held. Its RTL is that of
+commit f985470: the RTL of 1.0 with clock gates on the register groups
+that load rarely (commit 01c7091) and the ring side's reset values
+written as bit selects (commit f985470). The function, the pins and the
+outline are those of 1.0.
+
+* Clock gates: 82 gates of at most 38 registers on the unit shadows and
+  status holding registers, the event slots and output buffer, and the
+  ring side's unit working, transfer and status registers. Enables come
+  from registers only, each group keeps its load condition, and
+  ``test_mode`` opens every gate (specification, clock gates).
+* Clock tree: leaf buffers are ``sg13g2_buf_4`` in place of
+  ``sg13g2_buf_16``, and each gate is placed at the centre of its
+  registers before the tree is built.
+* Hold: repaired at the tree stage only to zero and away from paths with
+  little setup, and on extracted parasitics after routing, setup first.
+* Hand-off views: antenna areas on every signal pin of the abstract, and
+  Liberty models written without the SDC's port loads. The integration
+  notes say that the arcs hold no derate.
+* The ECO patch is rebased on the new RTL with its content unchanged.
+
+The figures and the runs and commits they come from are in the README's
+table and in ``runs/power_base.rst`` and ``runs/power_eco.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0bc249c. Its base RTL is the RTL frozen at commit
+73ab98e, and its ECO revision is patched into that base. Its sign-off
+figures come from these runs:
 
 =========================  ================================  ==============================
 run                        base (``fmtrig``)                 ECO (``fmtrig_eco``)
@@ -45,16 +75,13 @@ run                        base (``fmtrig``)                 ECO (``fmtrig_eco``
 own checks                 pass (``runs/closure_base.rst``)  pass (``runs/eco_layout.rst``)
 =========================  ================================  ==============================
 
-A clean checkout of commit cd518b6 rebuilt both revisions with ``make`` and
-passed ``make signoff-base`` and ``make signoff-eco``, the two halves of
-``make signoff``, with every own check (``runs/signoff_release_clean.rst``).
-The base's final DEF came out byte-identical to the one that the
-sign-off runs above had judged.
+A clean checkout of commit cd518b6, whose design is that of 0bc249c,
+rebuilt both revisions with ``make`` and passed ``make signoff-base`` and
+``make signoff-eco`` with every own check
+(``runs/signoff_release_clean.rst``). Its power breakdown is in
+``runs/power_1_0.rst``.
 
-Open items
-----------
-
-Nothing stands in ``signoff/pending``. The README lists what remains weak:
-three surviving mutants that no port shows, the loop's register-to-register
-slack taken from the flow's report, and the ECO's 21 flops against the
-estimate of about ten.
+Release 1.0 builds from its commit as it did. Two later findings apply to
+its views: the abstract LEF carries no antenna data, and the base's
+Liberty arcs include the SDC's driving cells and port loads, by up to
+0.10 ns (integration notes, hand-off views).

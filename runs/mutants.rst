@@ -92,3 +92,24 @@ The ECO revision's bench (the same runs, with the hop hold cases and the
 hop hold test merged into three of them) draws one mutant in the new
 counter, which ``test=reset_both,hop_hold`` catches, and leaves the same
 three survivors with the same figures.
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the RTL, so sign-off drew its
+mutants again. The locked bench, unchanged, catches 29 of 30 over all
+modules and 19 of 20 in control logic in both revisions (``make signoff``
+in the clean checkout of commit ad99d24). Two of the survivors above are
+drawn again and survive for the same reasons:
+
+* ``u_ring_rst_to_clk.rst_meta_q`` never reset (survivor 11, all modules),
+* ``u_readout.reading_q`` never reset (survivor 102, control logic).
+
+The bank 8 clock gate mutant was not drawn this time, so it is neither
+caught nor shown harmless by this run. The new gates keep every load
+condition at D, so a mutant that only opens a gate more often changes
+nothing at the ports. One draw of the trial run power_pass1 fell on a gate
+enable (``!ring_rst_n`` stuck at 1 in a unit window gate of
+``u_ring_regs``), and sign-off proved it equivalent, so it is not counted.
+A mutant that stops the clock of a gate (the clock pin of a status copy
+gate stuck at 1) was caught by ``case=arbitration``.

@@ -1,6 +1,50 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.1
+-----------
+
+We cloned commit ad99d24 into an empty build folder and ran ``make gds
+final``, then ``make signoff-base SIGNOFF_FLAGS=--record`` and ``make
+signoff-eco SIGNOFF_FLAGS=--record`` side by side. Both ended SIGNOFF PASS
+and wrote ``runs/signoff.csv`` (commit afc17ad), but the four-state reset
+simulation of both failed: Icarus could not compile the member selects on
+a parameter in ``rtl/ring_regs.sv``. Commit f985470 wrote them as bit
+selects, and its synthesis gives a byte-identical netlist.
+
+The clone was then moved to commit afc17ad, with the build folder kept.
+``make gds final eco-layout`` reran only the two syntheses, which gave the
+same netlists, so no layout stage ran again. ``make signoff-base`` and
+``make signoff-eco`` then ran side by side, without flags:
+
+* the base's flow had taken 44 minutes from synthesis to GDS while two
+  sign-off runs shared the machine; its ``final.def`` is byte-identical to
+  that of ``power_pass2``,
+* ``make signoff-base`` took 28 minutes, and ``make eco-base-unchanged``
+  within it found ``rtl/`` equal to commit f985470 and the netlist equal
+  to a fresh synthesis,
+* ``make signoff-eco`` took 28 minutes, the ECO layout being already
+  built (its ECO stage, post-route and finish had taken 16 minutes in the
+  first run).
+
+The runs' own last lines::
+
+   SIGNOFF PASS fmtrig: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   scan_shift_sim: PASS, 8 chains, build/fmtrig/final.odb, 86 s
+   reset_xcheck: PASS, 20000 clk cycles after both resets, seed 1, 10 s
+   make signoff-base: every step passed
+   SIGNOFF PASS fmtrig_eco: 31 passed; not applicable: rebuilt, levels, faults
+   scan_shift_sim: PASS, 8 chains, build/eco_layout/final.odb, 80 s
+   reset_xcheck: PASS, 20000 clk cycles after both resets, seed 1, 8 s
+   make signoff-eco: every step passed
+
+The record check passed in both, against the figures that the first run
+recorded. The FAIL lines in the logs are ``make check-layout-bad``, which
+must see the clock tree and TopMetal2 checks fail on damaged inputs.
+
+Release 1.0
+-----------
+
 We cloned commit cd518b6 into an empty build folder and ran, in that
 clone, ``make gds final`` and then ``make signoff-base`` and ``make
 signoff-eco`` side by side (the two halves of ``make signoff``, which runs
