@@ -39,7 +39,11 @@ The runs' own last lines::
    make signoff-eco: every step passed
 
 The record check passed in both, against the figures that the first run
-recorded. The FAIL lines in the logs are ``make check-layout-bad``, which
+recorded. ``make views`` in the same checkout then wrote the base's hand-off
+views: the abstract LEF with antenna data on its 176 signal pins (gate area
+on 59 inputs, diffusion area on 117 outputs) and Liberty for the three
+corners, each in a session of its own. The ECO revision's views
+(``make views-eco``) were not written in this run. The FAIL lines in the logs are ``make check-layout-bad``, which
 must see the clock tree and TopMetal2 checks fail on damaged inputs.
 
 Release 1.0

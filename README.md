@@ -25,7 +25,8 @@ passes on both layouts. Releases are named by commit (`doc/release.rst`).
 Release 1.0 (commit 0bc249c): base figures from `signoff run --record` on
 `route_pass8` (commit 7cebbe1), ECO figures from `signoff run --record` on
 the ECO layout on `route_pass8` (commit 52b75aa). Release 1.1: both from
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit ad99d24
+`make signoff-base` and `make signoff-eco` with `SIGNOFF_FLAGS=--record`, the
+two halves of `make signoff`, in a clean checkout of commit ad99d24
 (base flow of commit fc6f3a1, the same final DEF as `power_pass2`), and the
 own checks from `make signoff` in a clean checkout of commit afc17ad
 (`runs/signoff_release_clean.rst`). Slacks are sign-off's own unless the row
