@@ -13,7 +13,8 @@ The figures below are sign-off's own, with the insertion delay from
 ``check_clock_tree.py`` and the power split by
 ``scripts/power_breakdown.py``. 1.0 is the clean-checkout run of
 commit cd518b6 (the design of release 1.0, commit 0bc249c). power_pass1 and
-power_pass2 are the trial runs on the way (``runs/runs.csv``). The 1.1
+power_pass2 are the trial runs on the way (``runs/runs.csv``, breakdown of
+power_pass1 in ``runs/power_pass1.rst``). The 1.1
 column is ``make signoff-base SIGNOFF_FLAGS=--record`` in a clean checkout
 of commit ad99d24, whose base is built by the flow of commit fc6f3a1 and
 whose final DEF is byte-identical to power_pass2's.

@@ -20,7 +20,7 @@ release_eco,2026-12-25,4dd04ce,6_final,0.231,0.000,0.084,0,0,789926,signoff run 
 signoff_release_clean,2026-12-25,cd518b6,6_final,0.225,0.000,0.084,0,0,787627,make gds final then make signoff-base and make signoff-eco from a clean checkout: both SIGNOFF PASS with every own check; base final.def identical to route_pass8
 cts_leaf_buffers,2026-12-25,0bc249c,4_1_cts,,,,,,,release 1.0 placement; tree before repair at placement parasitics; clock power (OpenSTA default activity) 18.6 mW with the default sg13g2_buf_16 leaves and 10.9 mW with sg13g2_buf_4 leaves; insertion 3.123 and 3.166 ns; buf_2 leaves 9.4 mW and 3.206 ns
 power_pass1,2026-12-25,01c7091,6_final,0.254,0.000,0.047,0,0,782530,RTL of 01c7091 and the flow of fc6f3a1 except the post-route order; clock gates on rarely loaded groups; buf_4 leaves; hold at tree stage to zero; post-route hold before setup; sign-off: 41.2 mW; hold +0.047 ns on bank 10 A_DIN after setup repair sized up drivers; clk skew 0.486 ns; 804 delay cells
-power_pass2,2026-12-25,fc6f3a1,6_final,0.254,0.000,0.056,0,0,782754,power_pass1 from detail route with setup before hold at post-route and a 0.08 ns hold margin; sign-off: 41.18 mW; hold +0.056 ns; clk skew 0.488 ns; 818 delay cells; DRC and LVS clean
+power_pass2,2026-12-25,fc6f3a1,6_final,0.254,0.000,0.056,0,0,782754,power_pass1 from detail route with setup before hold at post-route and a 0.08 ns hold margin; sign-off: 41.18 mW; hold +0.056 ns; clk skew 0.488 ns; 818 delay cells; DRC and LVS clean; its sign-off failed gatesim, size and equiv only because its folder held no synthesized netlist, and record
 eco_power_pass1,2026-12-25,4d3ccca,6_final,0.254,0.000,0.055,0,0,,hop hold ECO on power_pass1: 21 flops 81 logic 10 tie cells added; 8 removed; 0 moved; new flops on free clk and ring_clk leaves (flow's report)
 record_1_1,2026-12-25,ad99d24,6_final,0.254,0.000,0.056,0,0,782754,make gds final then make signoff-base and signoff-eco with SIGNOFF_FLAGS=--record from a clean checkout: both SIGNOFF PASS (41.18 and 40.46 mW); reset_xcheck failed to compile ring_regs (fixed in f985470)
 signoff_release_clean_1_1,2026-12-25,afc17ad,6_final,0.254,0.000,0.056,0,0,782754,make signoff-base and make signoff-eco from a clean checkout of afc17ad: both SIGNOFF PASS with every own check; ECO setup +0.254 ns hold +0.057 ns
