@@ -202,3 +202,83 @@ with a failing case, and the plan was corrected for all of them.
      - An arc of each corner is compared with sign-off's path before the
        integration notes state whether the arcs hold the derate.
      - integration notes, hand-off views (arc table)
+
+Release 1.2 spare cells
+-----------------------
+
+The plan for release 1.2 (spare cells in the base, and the hop hold ECO as
+a metal-only change that uses only those spares) was reviewed in the same
+way, against the requirements, the plan, the released specification, the
+flow scripts, the sign-off configurations and the run records. Five faults
+were found, each with a failing case, and the plan was corrected for all of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - A spare flop must keep its base name, because the frozen check
+       counts a renamed cell as one removed and one added. The COMMIT
+       copy's bound (``*cfg_xfer*_q*/CLK`` to ``*shadow*_q*/D``) and its
+       crossing entries select registers by name, so a ``spare_*`` flop
+       that carries a transfer bit would be timed as a single-cycle path
+       from ``ring_clk`` to ``clk`` and fail setup and sign-off's
+       constraint and crossing checks.
+     - Every spare flop that may carry the COMMIT crossing is matched by
+       the constraints and crossing entries, either through a name that
+       the existing queries select or through the ECO revision's own SDC
+       and entries.
+     - ``runs/eco_metal.rst`` (crossings), sign-off's crossing and timing
+       checks of the ECO revision
+   * - SR-2
+     - The flow meets antenna rules only by adding ``sg13g2_antennanp``
+       diodes in the global route, detailed route and post-route stages,
+       and the 1.1 ECO needed one more. A spare input that an ECO moves
+       from its tie cell onto a long new net, such as one from the ring
+       side to the shadows, can need a diode that a metal-only change
+       cannot add.
+     - Every spare input that an ECO may connect carries an antenna diode
+       from the base. A trial metal-only hop hold must pass the antenna
+       check before the base is closed.
+     - ``runs/spares_base.rst`` (one diode for each spare input that an
+       ECO may use), antenna check of the trial and the final metal-only
+       ECO (``runs/eco_metal.rst``)
+   * - SR-3
+     - The hop hold's spares were first sized as its 21 flops and about a
+       dozen gates for the readback mux and the hold term. Mapped onto the
+       spare types, the change needs about 75 to 90 cells, a third of them
+       MUX2, because the library has no enable flop and the 15 load-enable
+       registers and the counter must recirculate. Its start term also
+       reads 24 nets of the eight trigger units, where no spares were
+       planned.
+     - The need is taken from a mapping onto the spare types, counted by
+       location (ring side, shadows, loop, trigger units), with half again
+       of each type, and buffers and delay cells near the loop and the
+       shadows.
+     - ``runs/spares_base.rst`` (mapping table)
+   * - SR-4
+     - The scan stage ends by deleting every ``sg13g2_buf_*`` and
+       ``sg13g2_tie*`` cell whose output has no load. Spares inserted at
+       global placement, ahead of it, would lose their buffers and tie
+       cells, and ``dont_touch`` does not prevent the deletion.
+     - Spare logic goes in after the clean-up or under a name prefix that
+       the clean-up skips. Spare flops are clocked before scan stitching.
+     - ``runs/spares_base.rst`` (spares inserted under the prefix
+       ``spare_``, which the scan stage's clean-up skips)
+   * - SR-5
+     - Eleven of the 21 ECO flops have an asynchronous reset. With
+       RESET_B tied on every spare, the ECO must connect them to reset
+       nets that have a free load within reach, and none is reserved. The
+       1.1 ECO had to move inputs onto buffered copies of existing nets,
+       and its worst recovery slack fell from +0.587 ns in the base to
+       +0.290 ns.
+     - Spare flops meant for registers with a reset have RESET_B wired to
+       their domain's synchronized reset in the base. Recovery and removal
+       keep the setup and hold margins.
+     - ``runs/spares_base.rst``, recovery and removal figures in
+       ``runs/timing_eco_1_2.rst``

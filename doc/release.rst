@@ -19,7 +19,7 @@ own check on them.
 release  commit      change
 =======  ==========  ==========================================================
 1.0      0bc249c     first release, both revisions signed off
-1.1      see below   power recovery at unchanged targets, hand-off view fixes
+1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
 =======  ==========  ==========================================================
 
 Release 1.1

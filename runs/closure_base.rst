@@ -3,8 +3,8 @@ Closure of the base revision, by class of violation
 
 The whole sign-off run at commit 9bf8303 (``signoff_second_pass.rst``) ended
 SIGNOFF OPEN with 14 pins over slew, 3 over capacitance and the clock skew
-over 0.6 ns. We took each class to its cause and put every fix into the
-runs ``route_pass5`` to ``route_pass8``. The RTL is unchanged (commit
+over 0.6 ns. Each class was traced to its cause, and every fix went into
+the runs ``route_pass5`` to ``route_pass8``. The RTL is unchanged (commit
 73ab98e). Every fix is in the flow scripts, so ``make`` repeats it.
 
 Clock skew

@@ -12,7 +12,7 @@ that pass Metal5, and a strap close to a rail blocks the stack's Metal5 pad.
 pdngen's ``-offset`` places the strap centre, so the first straps sat 0.3 um
 off a rail edge rather than in the middle of the gap between two rails.
 
-We now centre each 2.2 um strap in a rail gap (offset 12.5 rows, pitch 24
+Each 2.2 um strap is now centred in a rail gap (offset 12.5 rows, pitch 24
 rows, 1.58 um between the VDD and VSS straps). That left 0.57 um to each rail
 and removed every channel on the provisional netlist.
 

@@ -50,9 +50,9 @@ of the bench:
 Bound checkers for the three survivors
 --------------------------------------
 
-We then wrote checkers for what the specification states inside the block,
-bound with ``bind`` onto ``reset_sync``, ``readout`` and the kit's clock
-gate cell:
+Checkers were then written for what the specification states inside the
+block, bound with ``bind`` onto ``reset_sync``, ``readout`` and the kit's
+clock gate cell:
 
 * both stages of every ``reset_sync`` are clear at each edge of its clock
   while its reset input is low and ``test_mode`` is low,

@@ -4,7 +4,7 @@ Sign-off of both revisions from a clean checkout
 Release 1.1
 -----------
 
-We cloned commit ad99d24 into an empty build folder and ran ``make gds
+Commit ad99d24 was cloned into an empty build folder to run ``make gds
 final``, then ``make signoff-base SIGNOFF_FLAGS=--record`` and ``make
 signoff-eco SIGNOFF_FLAGS=--record`` side by side. Both ended SIGNOFF PASS
 and wrote ``runs/signoff.csv`` (commit afc17ad), but the four-state reset
@@ -49,8 +49,8 @@ must see the clock tree and TopMetal2 checks fail on damaged inputs.
 Release 1.0
 -----------
 
-We cloned commit cd518b6 into an empty build folder and ran, in that
-clone, ``make gds final`` and then ``make signoff-base`` and ``make
+Commit cd518b6 was cloned into an empty build folder. In that clone,
+``make gds final`` ran first, then ``make signoff-base`` and ``make
 signoff-eco`` side by side (the two halves of ``make signoff``, which runs
 them one after the other).
 
