@@ -23,7 +23,7 @@ MODE_SDC := constraints/func.sdc constraints/shift.sdc
 PLATFORM := flow/platform.tcl $(FLOW_SDC) constraints/func.sdc
 
 .PHONY: all synth floorplan place cts global-route route final gds check-layout check-layout-bad \
-	ci-flow check-floorplan check-floorplan-bad signoff-early image image-final image-clock clean FORCE
+	ci-flow check-floorplan check-floorplan-bad signoff-early image image-final image-clock image-spares clean FORCE
 all: place
 
 # A stage reruns when its inputs' content changes, not their dates. Each stage
@@ -75,7 +75,16 @@ $(OUT)/hash/global_place: $(OUT)/2_3_pdn.odb flow/global_place.tcl $(PLATFORM) F
 $(OUT)/3_1_global_place.odb: $(OUT)/hash/global_place
 	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 
-$(OUT)/hash/scan_stitch: $(OUT)/3_1_global_place.odb flow/scan_stitch.tcl $(PLATFORM) FORCE
+# Spare cells go in before the chains are stitched, so that their flops join
+# the chains.
+$(OUT)/hash/spares: $(OUT)/3_1_global_place.odb flow/spares.tcl $(PLATFORM) FORCE
+	@$(call update_hash)
+
+$(OUT)/3_2_spares.odb: $(OUT)/hash/spares
+	$(call run,$(OPENROAD) flow/spares.tcl,3_2_spares)
+	@grep "^spares:" $(OUT)/logs/3_2_spares.log
+
+$(OUT)/hash/scan_stitch: $(OUT)/3_2_spares.odb flow/scan_stitch.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(OUT)/3_2_scan_stitch.odb: $(OUT)/hash/scan_stitch
@@ -135,14 +144,26 @@ $(OUT)/5_3_post_route.odb: $(OUT)/hash/post_route
 	$(call run,$(OPENROAD) flow/post_route.tcl,5_3_post_route)
 	@grep -E "^post route:|^worst|^tns" $(OUT)/logs/5_3_post_route.log
 
-route: $(OUT)/5_3_post_route.odb
+# HOLD FIX
+# Endpoints left near the hold margin after the post-route repair get a delay
+# cell each, timed on the kit's extraction of the repaired layout.
+$(OUT)/hash/hold_fix: $(OUT)/5_3_post_route.odb flow/extract.tcl flow/parasitics.tcl flow/hold_fix.tcl $(PLATFORM) FORCE
+	@$(call update_hash)
+
+$(OUT)/5_4_hold_fix.odb: $(OUT)/hash/hold_fix
+	$(call run,EXTRACT_ODB=$(OUT)/5_3_post_route.odb EXTRACT_SPEF=$(OUT)/5_3_post_route \
+		$(OPENROAD) flow/extract.tcl,5_4_extract)
+	$(call run,$(OPENROAD) flow/hold_fix.tcl,5_4_hold_fix)
+	@grep -E "^hold fix:" $(OUT)/logs/5_4_hold_fix.log
+
+route: $(OUT)/5_4_hold_fix.odb
 
 # FINAL DATABASE, VIEWS AND REPORTS
 # The final database, DEF, netlist, SDC and extracted SPEF come from one
 # session, and the reports read them back at the slow, typical and fast corners.
 FINAL_VIEWS := $(addprefix $(OUT)/final.,odb def v sdc spef) $(addprefix $(OUT)/final_,slow.spef typ.spef fast.spef)
 
-$(OUT)/hash/finish: $(OUT)/5_3_post_route.odb flow/finish.tcl flow/parasitics.tcl $(PLATFORM) FORCE
+$(OUT)/hash/finish: $(OUT)/5_4_hold_fix.odb flow/finish.tcl flow/parasitics.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(FINAL_VIEWS) &: $(OUT)/hash/finish
@@ -204,6 +225,14 @@ $(OUT)/clock_tree.png: $(OUT)/final.odb flow/clock_tree_dump.tcl flow/clock_tree
 	$(call run,$(KLAYOUT) -zz -r flow/clock_tree_image.py -rd tsv_file=$(OUT)/reports/clock_tree_edges.tsv -rd png_file=$@ -rd width=1400,6_5_clock_tree_image)
 
 image-clock: $(OUT)/clock_tree.png
+
+# Spare cells over the die: the hop hold's groups, the reserve grid, and any
+# spare that an ECO has put to use
+$(OUT)/spares.png: $(OUT)/final.odb flow/spares_dump.tcl flow/spares_image.py
+	$(call run,SPARES_ODB=$(OUT)/final.odb SPARES_TSV=$(OUT)/reports/spares.tsv $(OPENROAD) flow/spares_dump.tcl,6_6_spares)
+	$(call run,$(KLAYOUT) -zz -r flow/spares_image.py -rd tsv_file=$(OUT)/reports/spares.tsv -rd png_file=$@ -rd width=1600,6_6_spares_image)
+
+image-spares: $(OUT)/spares.png
 
 # CI CHECKS
 # The stitched placement is held to every mode's constraints (no unconstrained
@@ -288,6 +317,8 @@ signoff-eco: eco-layout
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \
 	$(PYTHON_EXE) scripts/check_top_metal.py $(ECO_DIR)/final.gds || failed="$$failed top-metal"; \
+	$(PYTHON) scripts/changed_layers.py --base $(OUT)/final.def --changed $(ECO_DIR)/final.def \
+		--report $(ECO_DIR)/reports/changed_layers.rpt || failed="$$failed changed-layers"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(ECO_DIR)/final.odb || failed="$$failed scan"; \
 	$(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work build/checks/xcheck_eco || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \

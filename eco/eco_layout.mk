@@ -27,21 +27,46 @@ $(ECO_LAYOUT_OUT)/eco/base_netlist.json: $(ECO_LAYOUT_BASE)/synth.v
 	$(call eco_layout_run,$(YOSYS) -q -p "$(ECO_LIBERTY); read_verilog $<; hierarchy -top $(DESIGN); write_json $@",5_2_base_netlist)
 
 # PATCHED AND ROUTED DATABASE
+# The ECO is a metal-only change: the changed cones are mapped onto the base's
+# spare cells and only connections and wires change. Its database goes in as
+# the last routing stage, so the final views come straight from it, with no
+# repair or hold fix. ECO_STYLE=cells builds the release 1.1 ECO instead, which places new
+# cells and runs the post-route repair.
+ECO_STYLE ?= metal
+
+ifeq ($(ECO_STYLE),metal)
+ECO_LAYOUT_STAGE := $(ECO_LAYOUT_OUT)/5_4_hold_fix.odb
+
+$(ECO_LAYOUT_OUT)/hash/eco: $(ECO_LAYOUT_BASE)/final.odb $(ECO_LAYOUT_OUT)/eco/eco_netlist.json \
+		$(ECO_LAYOUT_OUT)/eco/base_netlist.json flow/eco_metal.tcl scripts/eco_cones.py scripts/eco_spares.py \
+		$(PLATFORM) FORCE
+	@$(call update_hash)
+
+$(ECO_LAYOUT_STAGE): $(ECO_LAYOUT_OUT)/hash/eco
+	$(call eco_layout_run,ECO_BASE_ODB=$(ECO_LAYOUT_BASE)/final.odb \
+		ECO_NETLIST_JSON=$(ECO_LAYOUT_OUT)/eco/eco_netlist.json \
+		ECO_BASE_JSON=$(ECO_LAYOUT_OUT)/eco/base_netlist.json $(OPENROAD) flow/eco_metal.tcl,5_3_eco_metal)
+	@grep -E "^eco:|^eco_spares:" $(ECO_LAYOUT_OUT)/logs/5_3_eco_metal.log
+else
+ECO_LAYOUT_STAGE := $(ECO_LAYOUT_OUT)/5_2_detail_route.odb
+ECO_LAYOUT_GOALS := $(ECO_LAYOUT_OUT)/5_4_hold_fix.odb $(ECO_LAYOUT_GOALS)
+
 $(ECO_LAYOUT_OUT)/hash/eco: $(ECO_LAYOUT_BASE)/final.odb $(ECO_LAYOUT_OUT)/eco/eco_netlist.json \
 		$(ECO_LAYOUT_OUT)/eco/base_netlist.json flow/eco.tcl scripts/eco_cones.py $(PLATFORM) FORCE
 	@$(call update_hash)
 
-$(ECO_LAYOUT_OUT)/5_2_detail_route.odb: $(ECO_LAYOUT_OUT)/hash/eco
+$(ECO_LAYOUT_STAGE): $(ECO_LAYOUT_OUT)/hash/eco
 	$(call eco_layout_run,ECO_BASE_ODB=$(ECO_LAYOUT_BASE)/final.odb \
 		ECO_NETLIST_JSON=$(ECO_LAYOUT_OUT)/eco/eco_netlist.json \
 		ECO_BASE_JSON=$(ECO_LAYOUT_OUT)/eco/base_netlist.json $(OPENROAD) flow/eco.tcl,5_2_eco)
 	@grep -E "^eco:" $(ECO_LAYOUT_OUT)/logs/5_2_eco.log
+endif
 
-# POST-ROUTE REPAIR AND FINAL VIEWS
+# FINAL VIEWS
 # ECO_LAYOUT_GOALS may add the Makefile's own targets for that folder, such
 # as final or gds.
-eco-layout: $(ECO_LAYOUT_OUT)/5_2_detail_route.odb
-	$(MAKE) --no-print-directory OUT=$(ECO_LAYOUT_OUT) -o $(ECO_LAYOUT_OUT)/5_2_detail_route.odb $(ECO_LAYOUT_GOALS)
+eco-layout: $(ECO_LAYOUT_STAGE)
+	$(MAKE) --no-print-directory OUT=$(ECO_LAYOUT_OUT) -o $(ECO_LAYOUT_STAGE) $(ECO_LAYOUT_GOALS)
 
 # Hand-off views of the ECO revision, from its final database as built
 views-eco: eco-layout

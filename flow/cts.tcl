@@ -64,6 +64,30 @@ clock_tree_synthesis \
     -repair_clock_nets
 source $platform_dir/setRC.tcl
 
+# GATED LEAVES
+# The tree builder takes its own buffer list for the trees below the clock
+# gates and ignores the leaf buffer there, so 712 leaves of release 1.1 were
+# sg13g2_buf_16. A leaf that drives registers only gets the free tree's
+# sg13g2_buf_4, which has the same pins.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set swapped_leaves 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr sinks
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbp_1"} { set registers_only 0 }
+    }
+    if {!$registers_only || $sinks == 0 || $sinks > $cluster_size} continue
+    $inst swapMaster $leaf_master
+    incr swapped_leaves
+}
+puts "cts: $swapped_leaves register leaves from sg13g2_buf_16 to sg13g2_buf_4"
+
 # PIN BUFFERS
 # Each clock port is driven by a weak cell at chip level, so a large buffer
 # right at the pin takes the long run toward the root of its tree off the

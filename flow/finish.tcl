@@ -1,6 +1,6 @@
 source flow/platform.tcl
 source flow/parasitics.tcl
-read_db $::env(OUT)/5_3_post_route.odb
+read_db $::env(OUT)/5_4_hold_fix.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 source flow/platform.tcl
-read_db $::env(OUT)/3_1_global_place.odb
+read_db $::env(OUT)/3_2_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -117,13 +117,15 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 }
 close $report
 
-# Tie or buffer cells left without loads
+# Tie or buffer cells left without loads, except spares, whose buffers have
+# no load until an ECO uses them
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue

@@ -8,24 +8,24 @@ odb = "build/eco_layout/final.odb"
 gds = "build/eco_layout/final.gds"
 
 # FROZEN BASE
-# The ECO is patched into the base's routed database. Pins, outline, clock
-# tree and the place of every base cell stay as they were.
+# The ECO is a metal-only change on the base's routed database: it uses the
+# base's spare cells, and every cell of the base, fill included, keeps its
+# master and place.
 [frozen]
 start = "build/fmtrig/final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_hop_hold.*",
-    "u_config_shadow.global_shadow_q*68*", "u_config_shadow.global_shadow_q*69*", "u_config_shadow.global_shadow_q*70*",
-    "u_config_shadow.global_shadow_q*71*", "u_config_shadow.global_shadow_q*72*",
-    "u_ring_regs.cfg_xfer_global_q*68*", "u_ring_regs.cfg_xfer_global_q*69*", "u_ring_regs.cfg_xfer_global_q*70*",
-    "u_ring_regs.cfg_xfer_global_q*71*", "u_ring_regs.cfg_xfer_global_q*72*",
-    "u_ring_regs.global_work_q*68*", "u_ring_regs.global_work_q*69*", "u_ring_regs.global_work_q*70*",
-    "u_ring_regs.global_work_q*71*", "u_ring_regs.global_work_q*72*",
-    "_41947_", "_41845_", "_59263_", "_41754_", "_41844_", "_41746_", "_41753_", "_41757_"]
-reason = "the ECO's 21 new flops join existing clock leaves, and the eight gates of the old loop_hold_q and ring readback cones that lost every load are removed"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0
 
 # MODES
 [[mode]]
@@ -93,8 +93,8 @@ reason = "COMMIT and SNAPSHOT toggles and their acknowledges, each through a two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_regs.cfg_xfer_*", "u_ring_regs.g_xfer*"]
-reason = "the COMMIT transfer register holds still until the acknowledge returns, and the shadow registers load it on the synchronized toggle"
+from = ["u_ring_regs.cfg_xfer_*", "u_ring_regs.g_xfer*", "spare_ring_cfg_xfer_*"]
+reason = "the COMMIT transfer register, spare flops of the register file's group included, holds still until the acknowledge returns, and the shadow registers load it on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
