@@ -333,7 +333,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-signoff ci-flow check-floorplan-bad signoff-early
 
 ci-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_power_breakdown.py tests/test_changed_layers.py tests/test_eco_spares.py
 	$(PYTHON) model/gen_cases.py --check
 
 ci-signoff:

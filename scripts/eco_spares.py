@@ -160,6 +160,15 @@ stat -liberty {liberty}
                          capture_output=True, text=True)
     if run.returncode:
         raise SpareError(f"yosys mapping failed, see {work}/map.log\n{run.stderr[-2000:]}")
+    prove_cone(liberty, yosys, work)
+    module = json.load(open(work / "mapped.json"))["modules"]["cone"]
+    for name, cell in module["cells"].items():
+        if cell["type"] not in SPARE_LOGIC:
+            raise SpareError(f"mapping used {cell['type']} ({name}), which is no spare type")
+    return module
+
+
+def prove_cone(liberty, yosys, work):
     prove = f"""
 read_verilog {work}/cone.v
 rename cone gold
@@ -176,11 +185,6 @@ sat -verify -prove-asserts miter
                          capture_output=True, text=True)
     if run.returncode:
         raise SpareError(f"the mapped cone differs from the patch, see {work}/prove.log")
-    module = json.load(open(work / "mapped.json"))["modules"]["cone"]
-    for name, cell in module["cells"].items():
-        if cell["type"] not in SPARE_LOGIC:
-            raise SpareError(f"mapping used {cell['type']} ({name}), which is no spare type")
-    return module
 
 
 # REGIONS
