@@ -439,6 +439,26 @@ transfer register of the field) and 11 ``clk`` flip-flops (the committed
 field, the start register and the counter). The loop's hold multiplexer is
 unchanged, since its only select is still ``loop_hold_q``.
 
+From release 1.2 the ECO is a metal-only change on the base's spare cells
+(see Spare cells). Its changed cones are mapped onto the spare types alone
+and each gate is bound to the nearest free spare of its type, the loop's
+hold term first. A flip-flop takes a spare of its clock domain whose reset
+is already that of its register, or a spare with RESET_B tied where its
+register has no reset. An input that the ECO takes leaves its tie cell, and
+its antenna diode goes with it to the new net. Constants come from existing
+tie nets, and the base's cells whose cones lose their loads stay in place.
+No cell of the base is added, removed, resized or moved, fill included, and
+only the changed nets are routed again. A rewired net that still breaks an
+antenna rule takes the nearest diode of an unused spare input. A net over
+the fanout limit of 8 moves its new loads to a buffered copy, or behind a
+spare buffer.
+
+The COMMIT crossing's constraints select its registers by name
+(``*cfg_xfer*_q*`` to ``*shadow*_q*``). The spare flip-flops beside the
+register file are named ``spare_ring_cfg_xfer_q_N`` and those beside the
+shadows ``spare_shadow_q_N``, so a transfer bit on either keeps the
+crossing's bound, and the ECO revision's crossing entry names the former.
+
 Timing budget
 -------------
 
@@ -513,6 +533,53 @@ Data flows west to east, so the plan follows it:
   the 30 um gaps between columns keep the placer from packing logic where
   routes must pass.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells for the hop hold and for a fix not yet
+known, so that either can be made in metal alone. They are inserted after
+global placement and before the scan chains are stitched, all under the
+prefix ``spare_``, which the scan stage's clean-up of unloaded buffers and
+tie cells skips. Spare logic and its tie cells are ``dont_touch``. Each
+input that an ECO may take (every logic input and each flip-flop's D) has
+a tie cell and an ``sg13g2_antennanp`` diode of its own beside the spare.
+Spare flip-flops stay free for the tree builder: each takes its domain's
+clock port net before the tree is built, the scan enable of its nearest
+neighbour, and joins its domain's chain. RESET_B is wired to the
+synchronized reset of the register that the spare stands in for, or tied
+where that register has none.
+
+The hop hold's groups hold half again the need of each type found by
+mapping its cones onto the spare types (runs/spares_base.rst), placed on a
+spiral around the centroid of the registers they serve, with buffers and
+delay cells for long nets and hold.
+
+===========  ==============================  ==============================================
+group        centred on                      cells
+===========  ==============================  ==============================================
+ring side    ``u_ring_regs`` global working  8 flops with the ring reset, 8 without; 15 MUX2,
+             and transfer registers          14 AOI21, 12 INV, 9 NAND2, 9 OAI21, 8 NOR2,
+                                             2 ``buf_4``, 1 ``buf_8``, 2 delay cells
+shadows      ``u_config_shadow`` global      8 flops without reset; 8 AOI21, 8 INV, 8 OAI21,
+             shadows                         2 ``buf_4``, 3 delay cells
+loop         ``u_track_loop.loop_hold_q``    9 flops with the sample reset; 15 INV, 12 NOR2,
+                                             11 AOI21, 9 OAI21, 8 NAND2, 5 XNOR2, 2 XOR2,
+                                             2 ``buf_4``, 1 ``buf_8``, 3 delay cells
+trigger      the units' hop flags            15 NAND2, 3 AOI21, 2 INV, 2 NOR2, 1 ``buf_4``
+units
+reserve      a 140 um grid                   a cluster at each point: 1 flop with its
+                                             neighbours' synchronized reset, INV, NAND2,
+                                             NOR2, MUX2, and one of AOI21, OAI21, XOR2, XNOR2
+===========  ==============================  ==============================================
+
+The reserve grid covers the standard-cell area. A grid point inside an
+SRAM or its halo moves to the nearest free edge of the halo, which puts
+clusters at the channel mouths, and a point with no register within
+100 um is dropped. Every register is then within about 100 um of a
+cluster. In all the base has 762 spare logic cells and 147 spare
+flip-flops, 3.0% of its 30,735 logic cells, with 1,768 tie cells and
+1,752 diodes (run ``base_1_2``).
+
 Pins are placed by edge: I/Q centred on the west edge, ``clk`` and
 ``rst_n`` on the south edge at the southwest corner, the scan ports on the
 south edge in the west half, the ring on the north edge in the west half,
@@ -538,8 +605,11 @@ launch the I/Q samples and capture the outputs on a clock balanced against
 that arrival (see the integration notes).
 
 The leaf buffers are ``sg13g2_buf_4``: a leaf drives at most seven clock
-pins within about 50 um, near 30 fF. The upper levels keep the tree
-builder's choice of ``sg13g2_buf_4`` to ``sg13g2_buf_16``.
+pins within about 50 um, near 30 fF. The tree builder ignores that choice
+below the clock gates, so every leaf there that drives registers only is
+changed from ``sg13g2_buf_16`` to ``sg13g2_buf_4`` once the tree is built
+(release 1.2). The upper levels keep the tree builder's choice of
+``sg13g2_buf_4`` to ``sg13g2_buf_16``.
 
 Clock gates
 ~~~~~~~~~~~

@@ -9,6 +9,53 @@ set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$corner.spef }
 
+# FAR CLOCK SINKS
+# The tree builder hung two spare flops of the reserve in the east strip,
+# where the registers around them are gated, straight on an upper net 740 um
+# from its driver, and their clock pins saw 229 ps of slew at the typical
+# corner. A register more than 300 um from its clock driver gets a leaf
+# buffer of its own beside it. Giving every sink over 150 um one at the tree
+# stage took 116 buffers and stopped the post-route repair (RSZ-0074).
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+
+set dbu [$block getDefUnits]
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} { lappend far_sinks [list $inst $x $y] }
+    }
+}
+set index 0
+foreach sink $far_sinks {
+    lassign $sink inst x y
+    set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_fix_clock_$index -net_name hold_fix_clock_net_$index
+    set leaf_net [[$inst findITerm CLK] getNet]
+    $leaf_net setSigType CLOCK
+    puts "hold fix: [$inst getName] gets a clock leaf buffer of its own on [$leaf_net getName]"
+    incr index
+}
+
 # HOLD ON THE EXTRACTED LAYOUT
 # The post-route repair times the nets that it changes on estimates, and the
 # setup repair before it speeds up short paths too, so a few SRAM data inputs
@@ -34,16 +81,6 @@ proc quoted {name} {
     set split [string last / $name]
     return "[string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]][string range $name $split end]"
 }
-
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_route -start_incremental
 
 set inserted 0
 set skipped {}
@@ -88,6 +125,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -verbose 1 -output_drc $reports/hold_fix_drc.rpt
 check_antennas -report_file $reports/hold_fix_antennas.rpt
 if {![design_is_routed]} { error "hold fix: nets left unrouted" }
-puts "hold fix: $inserted delay cells inserted, [llength $skipped] endpoints left alone"
+puts "hold fix: $inserted delay cells inserted, [llength $skipped] endpoints left alone, [llength $far_sinks] clock leaf buffers"
 
 write_stage 5_4_hold_fix
