@@ -9,13 +9,14 @@ set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$corner.spef }
 
-# FAR CLOCK SINKS
+# SLOW CLOCK PINS
 # The tree builder hung two spare flops of the reserve in the east strip,
-# where the registers around them are gated, straight on an upper net 740 um
+# where the registers around them are gated, straight on a leaf net 740 um
 # from its driver, and their clock pins saw 229 ps of slew at the typical
-# corner. A register more than 300 um from its clock driver gets a leaf
-# buffer of its own beside it. Giving every sink over 150 um one at the tree
-# stage took 116 buffers and stopped the post-route repair (RSZ-0074).
+# corner against 150. A register whose clock pin sees more than 0.16 ns at
+# the slow corner (about 0.13 ns at typical) gets a leaf buffer of its own
+# beside it. Giving one to every sink over 150 um from its driver at the
+# tree stage took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -28,31 +29,24 @@ global_route -start_incremental
 
 set dbu [$block getDefUnits]
 set far_sinks {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
-        lassign [$inst getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} { lappend far_sinks [list $inst $x $y] }
-    }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+    set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+    set slew [get_property [get_pins $name/CLK] slew_max]
+    if {$slew <= 0.16} continue
+    lassign [$inst getLocation] x y
+    lappend far_sinks [list $inst $x $y $slew]
 }
 set index 0
 foreach sink $far_sinks {
-    lassign $sink inst x y
+    lassign $sink inst x y slew
     set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name hold_fix_clock_$index -net_name hold_fix_clock_net_$index
     set leaf_net [[$inst findITerm CLK] getNet]
     $leaf_net setSigType CLOCK
-    puts "hold fix: [$inst getName] gets a clock leaf buffer of its own on [$leaf_net getName]"
+    puts [format "hold fix: %s gets a clock leaf buffer of its own (%.3f ns of slew)" [$inst getName] $slew]
     incr index
 }
 
