@@ -13,9 +13,9 @@ foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$
 # The tree builder hung two spare flops of the reserve in the east strip,
 # where the registers around them are gated, straight on a leaf net 740 um
 # from its driver, and their clock pins saw 229 ps of slew at the typical
-# corner against 150. A register whose clock pin sees more than 0.16 ns at
-# the slow corner (about 0.13 ns at typical) gets a leaf buffer of its own
-# beside it. Giving one to every sink over 150 um from its driver at the
+# corner against 150, and 0.28 ns at the slow corner. No other register
+# pin saw more than 0.21 ns there. A register whose clock pin sees more than
+# 0.24 ns at the slow corner gets a leaf buffer of its own beside it. Giving one to every sink over 150 um from its driver at the
 # tree stage took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
 set locked {}
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
     set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
     set slew [get_property [get_pins $name/CLK] slew_max]
-    if {$slew <= 0.16} continue
+    if {$slew <= 0.24} continue
     lassign [$inst getLocation] x y
     lappend far_sinks [list $inst $x $y $slew]
 }
