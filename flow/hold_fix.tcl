@@ -15,8 +15,9 @@ foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$
 # from its driver, and their clock pins saw 229 ps of slew at the typical
 # corner against 150, and 0.28 ns at the slow corner. No other register
 # pin saw more than 0.21 ns there. A register whose clock pin sees more than
-# 0.24 ns at the slow corner gets a leaf buffer of its own beside it. Giving one to every sink over 150 um from its driver at the
-# tree stage took 116 buffers and stopped the post-route repair (RSZ-0074).
+# 0.24 ns at the slow corner gets a leaf buffer of its own beside it.
+# Giving one to every sink over 150 um from its driver at the tree stage
+# took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
