@@ -118,7 +118,19 @@ filler_placement $fill_cells
 check_placement -verbose
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -verbose 1 -output_drc $reports/hold_fix_drc.rpt
-check_antennas -report_file $reports/hold_fix_antennas.rpt
+
+# The clock net that kept its 740 um wire now ends on a leaf buffer's small
+# input, over the antenna ratio, so antennas are repaired as after the
+# post-route repair.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $reports/hold_fix_antennas.rpt]} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    filler_placement $fill_cells
+    detailed_route -verbose 1 -output_drc $reports/hold_fix_drc.rpt
+}
+if {[check_antennas -report_file $reports/hold_fix_antennas.rpt]} { error "hold fix: antenna violations left" }
 if {![design_is_routed]} { error "hold fix: nets left unrouted" }
 puts "hold fix: $inserted delay cells inserted, [llength $skipped] endpoints left alone, [llength $far_sinks] clock leaf buffers"
 
