@@ -92,21 +92,22 @@ Test
 * Eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6
   on ``clk`` and chain 7 on ``ring_clk``. The SRAMs are in no chain and have
   their BIST ports tied off.
-* The ECO's flops join chains 1, 2 and 7, so the chain lengths differ
-  between the revisions. A shift must run for the longest chain of the
-  revision. The lengths below are those of release 1.1.
+* From release 1.2 the spare flip-flops are in the chains, and the ECO
+  revision uses spares without changing a chain, so both revisions have
+  the same chains. A shift must run for the longest chain, 1,457 flops.
+  The lengths below are those of release 1.2.
 
 ======  ==========  ====  ====
 chain   clock       base  ECO
 ======  ==========  ====  ====
-0       clk         565   565
-1       clk         566   573
-2       clk         565   569
-3       clk         566   566
-4       clk         565   565
-5       clk         566   566
-6       clk         566   566
-7       ring_clk    1426  1436
+0       clk         582   582
+1       clk         582   582
+2       clk         582   582
+3       clk         582   582
+4       clk         582   582
+5       clk         582   582
+6       clk         583   583
+7       ring_clk    1457  1457
 ======  ==========  ====  ====
 
 Revisions
@@ -126,8 +127,9 @@ grid and clock tree. The chip picks one by the views it reads.
   behaves exactly as the base. Software written for the base must keep
   writing 0 to those bits.
 
-The ECO revision is a patch on the base's routed database, so its layout
-differs from the base only around the new cells. Both are built from one
+The ECO revision is a metal-only change on the base's routed database (from
+release 1.2), so its layout has every cell of the base in its place and
+differs only in the wiring of Metal1 to Metal5 and Via1 to Via4. Both are built from one
 checkout:
 
 ========================  =======================  ===============================

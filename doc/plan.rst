@@ -577,8 +577,8 @@ SRAM or its halo moves to the nearest free edge of the halo, which puts
 clusters at the channel mouths, and a point with no register within
 100 um is dropped. Every register is then within about 100 um of a
 cluster. In all the base has 762 spare logic cells and 147 spare
-flip-flops, 3.0% of its 30,735 logic cells, with 1,768 tie cells and
-1,752 diodes (run ``base_1_2``).
+flip-flops, 3.0% of its 30,792 logic cells, with 1,768 tie cells and
+1,752 diodes (run ``signoff_release_clean_1_2``).
 
 Pins are placed by edge: I/Q centred on the west edge, ``clk`` and
 ``rst_n`` on the south edge at the southwest corner, the scan ports on the

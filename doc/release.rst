@@ -5,8 +5,10 @@ A release of ``fmtrig`` is a commit of this repository. Each holds both
 revisions of the block, each built from that commit by ``make``:
 
 * the base revision, placed and routed by the flow (``make gds final``),
-* the ECO revision with the hop hold, patched into the base's routed
-  database by ``flow/eco.tcl`` (``make eco-layout``).
+* the ECO revision with the hop hold, made on the base's routed database by
+  ``make eco-layout``: from release 1.2 a metal-only change on the base's
+  spare cells (``flow/eco_metal.tcl``), before it new cells placed by
+  ``flow/eco.tcl``.
 
 GDS, LEF, Liberty, netlists, SPEF and the SDC of each mode are build
 products and are not committed. ``make views`` and ``make views-eco``
@@ -20,12 +22,54 @@ release  commit      change
 =======  ==========  ==========================================================
 1.0      0bc249c     first release, both revisions signed off
 1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
+1.2      a3fbd23     spare cells in the base, the hop hold as a metal-only ECO
 =======  ==========  ==========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the base and makes the hop hold a
+metal-only change on them, so that the chip's base masks no longer wait on
+the decision about the hop hold. Its function, pins, outline, macros and
+power grid are those of 1.1, and the locked bench is unchanged.
+
+Every file that builds or judges the design is as in commit a3fbd23, and
+the commits after it change only documents, run records and two comments
+in ``eco/eco_layout.mk``. Every figure
+of 1.2 comes from one ``make signoff SIGNOFF_FLAGS=--record`` of a3fbd23 in
+a clean checkout (``runs/signoff_release_clean.rst``), which also wrote the
+hand-off views of both revisions.
+
+* Spare cells (specification, spare cells): 762 spare logic cells and 147
+  spare flip-flops, 3.0% of the logic cells. The hop hold's groups hold
+  half again its need of each type, found by mapping its cones onto the
+  spare types, and a reserve of clusters on a 140 um grid puts one within
+  about 100 um of every register. Each input that an ECO may take has a
+  tie cell and an antenna diode of its own. Spare flip-flops are on the
+  free clock tree and in their domain's scan chain, with their register's
+  synchronized reset where it has one (``runs/spares_base.rst``).
+* The hop hold is made by ``flow/eco_metal.tcl`` on the routed base: the
+  changed cones mapped onto the spare types and bound to free spares, the
+  changed nets routed again, and no cell added, removed, resized or moved.
+  Sign-off keeps ``base_layers`` with goals of 0 on cells added, removed
+  and moved. The ECO changes Metal1 to Metal5 and Via1 to Via4
+  (``runs/eco_metal.rst``).
+* Clock tree: the leaves below the clock gates that drive registers only
+  are ``sg13g2_buf_4``, as on the free tree.
+* A hold fix stage after the post-route repair puts a delay cell on every
+  endpoint left under 0.09 ns at the fast corner, and a clock leaf buffer
+  beside any register clock pin over 0.24 ns of slew at the slow corner.
+* The findings SR-1 to SR-5 of the design review are in its table.
+
+The figures, and the runs and commits they come from, are in the README's
+table, ``runs/timing_base_1_2.rst``, ``runs/timing_eco_1_2.rst`` and
+``runs/power_1_2.rst``.
 
 Release 1.1
 -----------
 
-Release 1.1 is the commit that adds this section to the release notes.
+Release 1.1 is commit 22e2755, which added this section to the release
+notes.
 Every file that builds or judges the design is as in commit afc17ad, and
 the commits after it change only documents and run records. A clean
 checkout of afc17ad passed ``make signoff`` with every own check

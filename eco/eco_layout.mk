@@ -1,7 +1,7 @@
 # ECO LAYOUT
 # The ECO revision's netlist is patched into the routed base database, and
-# the base flow's post-route repair and finish then run on the result in a
-# make of their own with OUT set to the ECO folder. That make is told to take
+# the base flow's later stages then run on the result in a make of their own
+# with OUT set to the ECO folder. That make is told to take
 # the patched database as built (-o), since the chain of stage hashes would
 # otherwise rebuild every earlier stage there from the base RTL.
 ECO_LAYOUT_OUT ?= build/eco_layout
@@ -30,8 +30,8 @@ $(ECO_LAYOUT_OUT)/eco/base_netlist.json: $(ECO_LAYOUT_BASE)/synth.v
 # The ECO is a metal-only change: the changed cones are mapped onto the base's
 # spare cells and only connections and wires change. Its database goes in as
 # the last routing stage, so the final views come straight from it, with no
-# repair or hold fix. ECO_STYLE=cells builds the release 1.1 ECO instead, which places new
-# cells and runs the post-route repair.
+# repair or hold fix. ECO_STYLE=cells builds the release 1.1 ECO instead,
+# which places new cells and runs the post-route repair and hold fix.
 ECO_STYLE ?= metal
 
 ifeq ($(ECO_STYLE),metal)

@@ -24,3 +24,9 @@ power_pass2,2026-12-25,fc6f3a1,6_final,0.254,0.000,0.056,0,0,782754,power_pass1 
 eco_power_pass1,2026-12-25,4d3ccca,6_final,0.254,0.000,0.055,0,0,,hop hold ECO on power_pass1: 21 flops 81 logic 10 tie cells added; 8 removed; 0 moved; new flops on free clk and ring_clk leaves (flow's report)
 record_1_1,2026-12-25,ad99d24,6_final,0.254,0.000,0.056,0,0,782754,make gds final then make signoff-base and signoff-eco with SIGNOFF_FLAGS=--record from a clean checkout: both SIGNOFF PASS (41.18 and 40.46 mW); reset_xcheck failed to compile ring_regs (fixed in f985470)
 signoff_release_clean_1_1,2026-12-25,afc17ad,6_final,0.254,0.000,0.056,0,0,782754,make signoff-base and make signoff-eco from a clean checkout of afc17ad: both SIGNOFF PASS with every own check; ECO setup +0.254 ns hold +0.057 ns
+spares_pass1,2026-12-26,dc78e13,6_final,0.262,0.000,0.046,0,0,,first base with spares (flow of dc78e13 before its tie net names and spare reset choice); 762 spare logic cells 147 spare flops 1768 ties 1752 diodes; 600 gated clock leaves to sg13g2_buf_4; flow's report: hold +0.046 ns on bank 10 A_DIN
+eco_metal_trial1,2026-12-26,dc78e13,6_final,0.219,0.000,0.046,0,0,,metal-only hop hold on spares_pass1: 134 spares bound; signoff --only: frozen equiv crossings could not read the netlist (tie cell and net of one name); antenna 4 nets; parasitics 1482 tie nets partial; slack and electrical pass; with nets renamed in copies frozen and equiv pass and crossings fails on two loop spares reset from rst_n
+spares_pass2,2026-12-26,dc78e13,6_final,0.225,0.000,0.088,0,0,803766,tie nets renamed; spare resets from synchronized nets; hold fix stage put 29 delay cells on endpoints under 0.09 ns; signoff: every check but clocks (two reserve spare flops 229 ps of clock slew at typ on a leaf net 740 um long) and record; 42.27 mW
+eco_metal_pass2,2026-12-26,dc78e13,6_final,0.174,0.000,0.087,0,0,803766,metal-only hop hold on spares_pass2: 135 spares used 2 spare diodes moved for antennas; signoff: frozen (0 added removed moved) equiv crossings antenna slack pass; fails clocks (base's two spare pins) and record; 41.48 mW
+spares_pass3,2026-12-26,168d46a,6_final,0.225,0.000,0.088,0,0,,spares_pass2 from its post-route database with the hold fix stage giving the two slow clock pins a leaf buffer; signoff --only clocks,slack pass; the trial ECO on it found the kept 740 um clock net over the antenna ratio at the new buffer (fixed in a3fbd23)
+signoff_release_clean_1_2,2026-12-26,a3fbd23,6_final,0.225,0.000,0.088,0,0,803870,make signoff SIGNOFF_FLAGS=--record in a clean checkout (started at d486625 and moved to a3fbd23 before the hold fix stage): base SIGNOFF PASS 42.28 mW skew 0.536 ns insertion 2.473 ns 30 delay cells and 2 clock leaf buffers in the hold fix; metal-only ECO SIGNOFF PASS 41.49 mW setup +0.227 hold +0.087 with 0 cells added removed or moved and 135 spares used; every own check passed on both; make views and views-eco written

@@ -1,6 +1,45 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.2
+-----------
+
+Commit d486625 was cloned into an empty build folder (``build`` a link to
+an empty cache folder) to run ``make signoff SIGNOFF_FLAGS=--record``.
+While the base was in detailed routing, the checkout was moved to commit
+a3fbd23, which differs from d486625 only in ``flow/hold_fix.tcl`` (its
+antenna repair). That stage had not started, so make read the new script
+when it reached it and built every later stage from a3fbd23's files. The
+whole run took 96 minutes: the base flow 33, its sign-off and own checks
+28, the ECO layout 8 and its sign-off and own checks 27. ``make views``
+and ``make views-eco`` ran in the same checkout once each revision's
+layout was built, beside the sign-off.
+
+==================================  ===============================  ===============================
+step                                base (``fmtrig``)                ECO (``fmtrig_eco``)
+==================================  ===============================  ===============================
+``signoff run --record``            SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
+power sources match the grid        pass                             pass
+trigger latency                     pass, 16 cycles                  pass, 16 cycles
+clock tree (``check_clock_tree``)   pass                             pass
+TopMetal2 (``check_top_metal``)     pass                             pass
+checks fail on bad inputs           both rejected as expected
+changed layers                                                       Metal1 to Metal5, Via1 to Via4
+scan shift, 8 chains                pass                             pass
+four-state reset check              pass, 20,000 cycles              pass, 20,000 cycles
+base RTL and netlist unchanged      pass (f985470, same netlist)
+==================================  ===============================  ===============================
+
+``make signoff`` ended with ``make signoff-base: every step passed`` and
+``make signoff-eco: every step passed``, and ``runs/signoff.csv`` is the
+record it wrote. The views written:
+
+* ``build/fmtrig/views`` and ``build/eco_layout/views``: GDS, abstract LEF
+  (antenna data on all 176 signal pins), netlists with and without supply
+  pins, Liberty and SPEF for each corner (each Liberty in a session of its
+  own), and the SDC of each mode. 13 files, about 200 MB, for each
+  revision.
+
 Release 1.1
 -----------
 
