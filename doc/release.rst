@@ -22,13 +22,14 @@ release  commit      change
 =======  ==========  ==========================================================
 1.0      0bc249c     first release, both revisions signed off
 1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
-1.2      a3fbd23     spare cells in the base, the hop hold as a metal-only ECO
+1.2      d83b4b1     spare cells in the base, the hop hold as a metal-only ECO
 =======  ==========  ==========================================================
 
 Release 1.2
 -----------
 
-Release 1.2 puts spare cells into the base and makes the hop hold a
+Release 1.2 is commit d83b4b1, which added this section to the release
+notes. It puts spare cells into the base and makes the hop hold a
 metal-only change on them, so that the chip's base masks no longer wait on
 the decision about the hop hold. Its function, pins, outline, macros and
 power grid are those of 1.1, and the locked bench is unchanged.

@@ -28,7 +28,7 @@ Release 1.1 (commit 22e2755): both revisions from `make signoff-base` and
 `make signoff-eco` with `SIGNOFF_FLAGS=--record` in a clean checkout of
 commit ad99d24 (run `record_1_1`, base flow of commit fc6f3a1), and the own
 checks from `make signoff` in a clean checkout of commit afc17ad (run
-`signoff_release_clean_1_1`). Release 1.2: every figure of both revisions
+`signoff_release_clean_1_1`). Release 1.2 (commit d83b4b1): every figure of both revisions
 from one `make signoff SIGNOFF_FLAGS=--record` of commit a3fbd23 in a clean
 checkout (run `signoff_release_clean_1_2`, `runs/signoff_release_clean.rst`).
 Slacks are sign-off's own unless the row says otherwise. Release 1.0 is in
