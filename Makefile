@@ -4,7 +4,11 @@ RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 
 export OUT
 export RTL_FILES = $(RTL)
-export CLOCK_PERIOD_NS := 8.51
+# The layout of each revision closes at the 125 MHz bin's sample period and is
+# signed off at both bins' periods from the same database. The SDC of both
+# modes reads the period from SAMPLE_PERIOD_NS, which each sign-off
+# configuration's modes set for themselves.
+export SAMPLE_PERIOD_NS := 8.0
 export FLOW_SDC := constraints/flow.sdc
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
@@ -29,7 +33,7 @@ all: place
 # A stage reruns when its inputs' content changes, not their dates. Each stage
 # has a hash file in $(OUT)/hash that is rewritten only when the hash of its
 # inputs and settings differs, so touching a file rebuilds nothing.
-update_hash = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new && \
+update_hash = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1) period $(SAMPLE_PERIOD_NS)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run one tool step with its own log, and show the log's tail if it fails
@@ -38,7 +42,7 @@ run = mkdir -p $(OUT)/logs $(OUT)/reports && $(1) > $(OUT)/logs/$(2).log 2>&1 ||
 
 # SYNTHESIS
 $(OUT)/hash/synth: $(RTL) flow/synth.tcl FORCE
-	@$(call update_hash,$(CLOCK_PERIOD_NS) $(RTL))
+	@$(call update_hash,$(RTL))
 
 $(OUT)/synth.v: $(OUT)/hash/synth
 	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)

@@ -1,7 +1,17 @@
 source /opt/signoff/sdc.tcl
 
+# SAMPLE PERIOD
+# One figure per speed grade: 8.51 ns in the 117.5 MHz bin and 8.0 ns in the
+# 125 MHz bin. Each sign-off configuration's modes set SAMPLE_PERIOD_NS, and
+# the Makefile sets it for the flow. The sample clock and the crossing bound
+# below both take it.
+if {![info exists ::env(SAMPLE_PERIOD_NS)]} {
+  error "constraints/func.sdc: SAMPLE_PERIOD_NS is not set"
+}
+set sample_period $::env(SAMPLE_PERIOD_NS)
+
 # SAMPLE CLOCK
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period $sample_period [get_ports clk]
 
 # RING CLOCK
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -71,7 +81,7 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS BETWEEN CLK AND RING_CLK
-set crossing_bound 8.51
+set crossing_bound $sample_period
 
 # ring_rst_n is asserted and released with no relation to clk and reaches only
 # reset synchronizers (and their test bypass). It is launched at the ring clock

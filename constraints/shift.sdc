@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# SAMPLE PERIOD
+# The speed grade's sample period, set as in the functional mode's SDC. Shift
+# clocks do not use it; the crossing bound below does.
+if {![info exists ::env(SAMPLE_PERIOD_NS)]} {
+  error "constraints/shift.sdc: SAMPLE_PERIOD_NS is not set"
+}
+set sample_period $::env(SAMPLE_PERIOD_NS)
+
 # SHIFT CLOCKS
 # The tester shifts both domains at 25 MHz.
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -55,7 +63,7 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out* ring_out_frame sc
 # CROSSINGS BETWEEN CLK AND RING_CLK
 # Shift paths never cross domains, but the functional crossings still carry
 # hold checks on their data pins, so they keep the functional mode's bounds.
-set crossing_bound 8.51
+set crossing_bound $sample_period
 
 # In shift the reset synchronizers are bypassed, so each reset port drives its
 # whole reset tree and the logic behind it, and the tester holds both resets

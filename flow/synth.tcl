@@ -44,7 +44,7 @@ set fh [open $constr_file w]
 puts $fh "set_driving_cell sg13g2_buf_4"
 puts $fh "set_load 6.0"
 close $fh
-set period_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000)}]
+set period_ps [expr {round($::env(SAMPLE_PERIOD_NS) * 1000)}]
 # Delay-driven mapping without dc2, which would rebalance the adders for area
 set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dretime;&get,-n;&dch,-f;&nf,-D,$period_ps;&put;buffer;upsize,-D,$period_ps;dnsize,-D,$period_ps;stime,-p"
 abc -liberty $slow_lib -constr $constr_file -D $period_ps -script $abc_script {*}$dont_use_args \

@@ -8,13 +8,17 @@ odb = "build/fmtrig/final.odb"
 gds = "build/fmtrig/final.gds"
 
 # MODES
+# The 117.5 MHz bin: both modes' SDC take the sample period and the crossing
+# bound from SAMPLE_PERIOD_NS.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SAMPLE_PERIOD_NS = "8.51" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SAMPLE_PERIOD_NS = "8.51" }
 
 # PORTS THE LOCKED BUDGETS LEAVE TO THE PROJECT
 # The chip releases rst_n from a register on clk, like the I/Q inputs.
