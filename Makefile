@@ -267,14 +267,32 @@ signoff-early: $(OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
 # SIGN-OFF
-# The whole signoff run and then the project's own checks of what signoff
-# does not measure: chains, unknowns after reset, latency, clock tree, top
-# metal and the IR feed points. Every step runs, and the target fails if any
-# of them failed.
-SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
-
+# Each layout is signed off in both speed grades, 117.5 MHz (NAME.toml) and
+# 125 MHz (NAME_125.toml), the two runs side by side. The project's own
+# checks of what signoff does not measure run once per layout meanwhile:
+# chains, unknowns after reset, latency, clock tree, top metal and the IR
+# feed points. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs.
 SIGNOFF_FLAGS ?=
+BASE_CONFIGS := $(DESIGN) $(DESIGN)_125
+ECO_CONFIGS := $(DESIGN)_eco $(DESIGN)_125_eco
+
+# Starts one signoff run in the background. Its verdict line and exit status
+# land in build/signoff/NAME.log and NAME.status.
+signoff_start = mkdir -p build/signoff && rm -f build/signoff/$(1).status && \
+	{ $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
+	echo $$? > build/signoff/$(1).status; } &
+
+# Waits for the runs, then checks each run's latency and splits its power.
+# POWER_OUT is the folder for the breakdowns.
+signoff_finish = wait; \
+	for config in $(1); do \
+		tail -1 build/signoff/$$config.log; \
+		[ "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 ] || failed="$$failed signoff-$$config"; \
+		$(PYTHON) scripts/check_latency.py build/signoff/$$config/report.json || failed="$$failed latency-$$config"; \
+		$(PYTHON) scripts/power_breakdown.py build/signoff/$$config --out $(2)/reports/power_breakdown_$$config.rst || \
+			failed="$$failed power-breakdown-$$config"; \
+	done
 
 .PHONY: signoff signoff-base signoff-eco power-sources
 power-sources: $(OUT)/final.odb scripts/power_sources.tcl
@@ -291,32 +309,26 @@ signoff:
 signoff-base: gds final
 	@failed=""; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(PYTHON) scripts/check_latency.py $(SIGNOFF_REPORT) || failed="$$failed latency"; \
-	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN) --out $(OUT)/reports/power_breakdown.rst || \
-		failed="$$failed power-breakdown"; \
+	$(foreach config,$(BASE_CONFIGS),$(call signoff_start,$(config))) \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-layout-bad || failed="$$failed check-layout-bad"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb || failed="$$failed scan"; \
 	$(PYTHON) scripts/reset_xcheck.py || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory eco-base-unchanged || failed="$$failed base-unchanged"; \
+	$(call signoff_finish,$(BASE_CONFIGS),$(OUT)); \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-base: every step passed"
 
 # The ECO revision's own checks call the scripts on its folder directly,
 # since the stage targets with OUT set there would rebuild the base flow.
 ECO_DIR := build/eco_layout
-ECO_SIGNOFF_REPORT := build/signoff/$(DESIGN)_eco/report.json
 
 signoff-eco: eco-layout
 	@failed=""; \
 	POWER_ODB=$(ECO_DIR)/final.odb POWER_TOML=$(ECO_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
 		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(DESIGN)_power.toml $(ECO_DIR)/power_sources.toml || \
 		failed="$$failed power-sources"; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(PYTHON) scripts/check_latency.py $(ECO_SIGNOFF_REPORT) || failed="$$failed latency"; \
-	$(PYTHON) scripts/power_breakdown.py build/signoff/$(DESIGN)_eco --out $(ECO_DIR)/reports/power_breakdown.rst || \
-		failed="$$failed power-breakdown"; \
+	$(foreach config,$(ECO_CONFIGS),$(call signoff_start,$(config))) \
 	$(PYTHON) scripts/check_clock_tree.py --odb $(ECO_DIR)/final.odb --spef '$(ECO_DIR)/final_{corner}.spef' \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \
@@ -325,6 +337,7 @@ signoff-eco: eco-layout
 		--report $(ECO_DIR)/reports/changed_layers.rpt || failed="$$failed changed-layers"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(ECO_DIR)/final.odb || failed="$$failed scan"; \
 	$(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work build/checks/xcheck_eco || failed="$$failed xcheck"; \
+	$(call signoff_finish,$(ECO_CONFIGS),$(ECO_DIR)); \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every step passed"
 
@@ -339,6 +352,7 @@ ci: ci-model ci-signoff ci-flow check-floorplan-bad signoff-early
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_power_breakdown.py tests/test_changed_layers.py tests/test_eco_spares.py
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) --no-print-directory -C tests/cordic check check-bad
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci

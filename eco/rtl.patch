@@ -27,7 +27,7 @@ index 7886612..31095b9 100644
 +    .NUM_UNITS (NUM_UNITS)
 +  ) u_hop_hold (
 +    .clk          (clk),
-+    .rst_n        (rst_sync_n),
++    .rst_n        (rst_loop_n),
 +    .hold_count   (global_shadow.hop_hold),
 +    .fire         (fire),
 +    .enable       (unit_enable),

@@ -14,6 +14,8 @@ module config_shadow
   input  logic                          cfg_xfer_arm,
   output logic                          commit_ack,
   output global_cfg_t                   global_shadow,
+  output logic [15:0]                   gain_k1_select,
+  output logic [15:0]                   gain_k2_select,
   output unit_cfg_t [NUM_UNITS-1:0]     unit_shadow,
   output logic                          arm,
   input  logic                          snapshot_toggle,
@@ -35,6 +37,8 @@ module config_shadow
   // set must survive a sample reset. Both ends are brought together by the
   // ring reset instead, which copies the toggles into the acknowledges.
   global_cfg_t                   global_shadow_q;
+  logic [15:0]                   gain_k1_select_shadow_q;    // one-hot gain_k1
+  logic [15:0]                   gain_k2_select_shadow_q;    // one-hot gain_k2
   logic                          arm_shadow_q;
   logic                          commit_ack_q;
   logic                          snapshot_ack_q;
@@ -96,6 +100,20 @@ module config_shadow
     end else if (commit_load) begin
       global_shadow_q <= cfg_xfer_global;
       arm_shadow_q    <= cfg_xfer_arm;
+    end
+  end
+
+  // DECODED LOOP GAINS
+  // The loop reads its gains one-hot. They are decoded from the transfer
+  // register on the same load as the global shadow, so a COMMIT still takes
+  // effect on the next sample and the decode stays off the loop path.
+  always_ff @(posedge clk) begin
+    if (load_defaults) begin
+      gain_k1_select_shadow_q <= 16'(1) << GLOBAL_CFG_DEFAULT.gain_k1;
+      gain_k2_select_shadow_q <= 16'(1) << GLOBAL_CFG_DEFAULT.gain_k2;
+    end else if (commit_load) begin
+      gain_k1_select_shadow_q <= 16'(1) << cfg_xfer_global.gain_k1;
+      gain_k2_select_shadow_q <= 16'(1) << cfg_xfer_global.gain_k2;
     end
   end
 
@@ -204,6 +222,8 @@ module config_shadow
   assign commit_ack           = commit_ack_q;
   assign snapshot_ack         = snapshot_ack_q;
   assign global_shadow        = global_shadow_q;
+  assign gain_k1_select       = gain_k1_select_shadow_q;
+  assign gain_k2_select       = gain_k2_select_shadow_q;
   assign arm                  = commit_loaded_q && arm_shadow_q;
   assign lost_clear           = snapshot_load;
   assign status_xfer_state    = status_xfer_state_q;

@@ -43,13 +43,14 @@ module cordic_vec (
     logic        [17:0] z;
   } vector_t;
 
-  function automatic vector_t rotate(input vector_t current, input int step);
+  function automatic vector_t rotate(input vector_t current, input int step,
+                                     input logic y_negative);
     vector_t rotated;
     logic signed [19:0] x_shifted;
     logic signed [19:0] y_shifted;
     x_shifted = current.x >>> step;
     y_shifted = current.y >>> step;
-    if (current.y[19]) begin
+    if (y_negative) begin
       rotated.x = current.x - y_shifted;
       rotated.y = current.y + x_shifted;
       rotated.z = current.z - angle(step);
@@ -99,11 +100,20 @@ module cordic_vec (
   // S2 TO S9 MICRO-ROTATIONS
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     vector_t first;
+    vector_t second_y_positive;
+    vector_t second_y_negative;
     vector_t second;
 
+    // Both directions of the second rotation are built while the first
+    // rotation's y sign settles, and the sign only picks the result. The pick
+    // is an AND-OR, not a mux, because opt_share folds adders that feed a mux
+    // back into one add/subtract steered by the sign.
     always_comb begin
-      first  = rotate(vector_q[stage], 2 * stage);
-      second = rotate(first, 2 * stage + 1);
+      first             = rotate(vector_q[stage], 2 * stage, vector_q[stage].y[19]);
+      second_y_positive = rotate(first, 2 * stage + 1, 1'b0);
+      second_y_negative = rotate(first, 2 * stage + 1, 1'b1);
+      second            = (second_y_positive & ~{$bits(vector_t){first.y[19]}})
+                        | (second_y_negative & {$bits(vector_t){first.y[19]}});
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

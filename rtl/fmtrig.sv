@@ -33,16 +33,62 @@ module fmtrig
   localparam int NUM_COPIES = (NUM_UNITS + UNITS_PER_COPY - 1) / UNITS_PER_COPY;
 
   // RESETS
-  logic rst_sync_n;          // sample reset on clk
+  logic rst_input_n;         // sample reset on clk: I/Q input and CORDIC
+  logic rst_loop_n;          // frequency, loop, fan-out and commit flag
+  logic rst_units_n;         // trigger units and combiner
+  logic rst_reporter_n;      // event reporter
+  logic rst_capture_n;       // capture write control
+  logic rst_readout_n;       // readout
   logic ring_rst_sync_n;     // ring reset on ring_clk
   logic ring_rst_clk_n;      // ring reset on clk
   logic rst_ring_n;          // sample reset on ring_clk
 
-  reset_sync u_rst_sync (
+  // SAMPLE RESET RELEASE
+  // Each region of the sample domain has a synchronizer of its own, placed
+  // among its registers, so that no reset net crosses the die within one
+  // cycle. The chip releases rst_n from a register on clk and its recovery
+  // into every first stage is timed, so every region leaves reset on the
+  // same edge.
+  reset_sync u_rst_sync_input (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_sync_n)
+    .rst_out_n (rst_input_n)
+  );
+
+  reset_sync u_rst_sync_loop (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_loop_n)
+  );
+
+  reset_sync u_rst_sync_units (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_units_n)
+  );
+
+  reset_sync u_rst_sync_reporter (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_reporter_n)
+  );
+
+  reset_sync u_rst_sync_capture (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_capture_n)
+  );
+
+  reset_sync u_rst_sync_readout (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_readout_n)
   );
 
   reset_sync u_ring_rst_sync (
@@ -68,6 +114,8 @@ module fmtrig
 
   // COMMITTED SET
   global_cfg_t                   global_shadow;
+  logic [15:0]                   gain_k1_select;           // one-hot loop gains
+  logic [15:0]                   gain_k2_select;
   unit_cfg_t [NUM_UNITS-1:0]     unit_shadow;
   logic [NUM_UNITS-1:0]          unit_enable;
   logic [NUM_UNITS-1:0][1:0]     unit_kind;
@@ -91,7 +139,7 @@ module fmtrig
 
   iq_input u_iq_input (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (rst_input_n),
     .iq_i         (iq_i),
     .iq_q         (iq_q),
     .iq_valid     (iq_valid),
@@ -104,7 +152,7 @@ module fmtrig
 
   cordic_vec u_cordic_vec (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_input_n),
     .in_i      (sample_i),
     .in_q      (sample_q),
     .in_valid  (sample_valid),
@@ -128,7 +176,7 @@ module fmtrig
 
   freq_diff u_freq_diff (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_loop_n),
     .phase     (phase),
     .in_valid  (cordic_valid),
     .freq      (freq),
@@ -137,8 +185,10 @@ module fmtrig
 
   track_loop u_track_loop (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_loop_n),
     .cfg           (global_shadow),
+    .gain_k1_select (gain_k1_select),
+    .gain_k2_select (gain_k2_select),
     .s10_magnitude (magnitude),
     .s10_valid     (cordic_valid),
     .s10_ovr       (cordic_ovr),
@@ -167,7 +217,7 @@ module fmtrig
     .NUM_COPIES (NUM_COPIES)
   ) u_loop_fanout (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_loop_n),
     .error         (error),
     .residual      (residual),
     .step          (step),
@@ -183,7 +233,7 @@ module fmtrig
   for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
     trig_unit u_trig_unit (
       .clk       (clk),
-      .rst_n     (rst_sync_n),
+      .rst_n     (rst_units_n),
       .test_mode (test_mode),
       .cfg       (unit_shadow[u]),
       .valid     (valid_copy[u / UNITS_PER_COPY]),
@@ -200,7 +250,7 @@ module fmtrig
     .NUM_UNITS (NUM_UNITS)
   ) u_trig_combiner (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (rst_units_n),
     .fire      (fire),
     .enable    (unit_enable),
     .trig_mask (global_shadow.trig_mask),
@@ -217,7 +267,7 @@ module fmtrig
     .NUM_UNITS (NUM_UNITS)
   ) u_event_reporter (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (rst_reporter_n),
     .test_mode  (test_mode),
     .fire       (fire),
     .hop_seen   (hop_seen),
@@ -249,7 +299,7 @@ module fmtrig
 
   capture_ctrl u_capture_ctrl (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (rst_capture_n),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_valid (sample_valid),
@@ -286,7 +336,7 @@ module fmtrig
   // READOUT
   readout u_readout (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (rst_readout_n),
     .test_mode    (test_mode),
     .capture_done (capture_done),
     .start_bank   (index_bank),
@@ -366,7 +416,7 @@ module fmtrig
     .NUM_UNITS (NUM_UNITS)
   ) u_config_shadow (
     .clk                  (clk),
-    .rst_n                (rst_sync_n),
+    .rst_n                (rst_loop_n),
     .test_mode            (test_mode),
     .ring_rst_n           (ring_rst_clk_n),
     .commit_toggle        (commit_toggle),
@@ -375,6 +425,8 @@ module fmtrig
     .cfg_xfer_arm         (cfg_xfer_arm),
     .commit_ack           (commit_ack),
     .global_shadow        (global_shadow),
+    .gain_k1_select       (gain_k1_select),
+    .gain_k2_select       (gain_k2_select),
     .unit_shadow          (unit_shadow),
     .arm                  (arm),
     .snapshot_toggle      (snapshot_toggle),

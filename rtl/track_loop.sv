@@ -6,6 +6,8 @@ module track_loop (
   /* verilator lint_off UNUSEDSIGNAL */
   input  fmtrig_pkg::global_cfg_t  cfg,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]              gain_k1_select,      // one-hot K1 from the committed set
+  input  logic [15:0]              gain_k2_select,      // one-hot K2 from the committed set
   input  logic [15:0]              s10_magnitude,
   input  logic                     s10_valid,
   input  logic                     s10_ovr,
@@ -67,13 +69,14 @@ module track_loop (
     end
   end
 
-  // GAIN DECODE
-  // The gains are committed settings, so the decode stays off the loop path
+  // GAIN SELECT
+  // The gains arrive decoded from the shadow side, so no decode is on the
+  // loop path
   logic [GAINS-1:0] k1_select;
   logic [GAINS-1:0] k2_select;
 
-  assign k1_select = GAINS'(1) << cfg.gain_k1;
-  assign k2_select = GAINS'(1) << cfg.gain_k2;
+  assign k1_select = gain_k1_select;
+  assign k2_select = gain_k2_select;
 
   // GAIN SHIFT IN CARRY-SAVE FORM
   // E >>> K is formed as (F >>> K) + ~(fe >>> K) + c, where c is the carry of
