@@ -43,6 +43,7 @@ module event_reporter #(
   slot_t [NUM_UNITS-1:0]            slot_q;           // assembled from each unit's gated registers
   logic [NUM_UNITS-1:0][7:0]        lost_count_q;
   logic [GROUPS-1:0][NUM_UNITS-1:0] above_last_q;     // units after the last grant, per group
+  logic [NUM_UNITS-1:0][NUM_UNITS-1:0] blocked_q;     // [u][v]: pending unit v is served ahead of u
   record_t [DEPTH-1:0]              buffer_q;         // entry 0 is the oldest, assembled from gated registers
   logic [2:0]                       buffer_count_q;
   logic                             evt_valid_q;
@@ -81,41 +82,12 @@ module event_reporter #(
     end
   end
 
-  // GROUP MEMBERSHIP
-  logic [GROUPS-1:0][NUM_UNITS-1:0] member;
-  logic [GROUPS-1:0]                group_pending;
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [NUM_UNITS-1:0] in_group;
-      for (int u = 0; u < NUM_UNITS; u++) begin
-        in_group[u] = pending_q[u] & (slot_q[u].group == 2'(g));
-      end
-      member[g]        = in_group;
-      group_pending[g] = |in_group;
-    end
-  end
-
-  // ROUND ROBIN WITHIN EACH GROUP
-  // The search runs over the units after the last grant, then over all units,
-  // as one priority pick on a vector of twice the width.
-  logic [GROUPS-1:0][NUM_UNITS-1:0] group_pick;
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [2*NUM_UNITS-1:0] candidates;
-      logic [2*NUM_UNITS-1:0] first;
-      candidates = {member[g], member[g] & above_last_q[g]};
-      for (int i = 0; i < 2 * NUM_UNITS; i++) begin
-        first[i] = candidates[i] & !(|(candidates & (((2 * NUM_UNITS)'(1) << i) - 1'b1)));
-      end
-      group_pick[g] = first[NUM_UNITS-1:0] | first[2*NUM_UNITS-1:NUM_UNITS];
-    end
-  end
-
-  // FIXED PRIORITY BETWEEN GROUPS
+  // ARBITRATION
+  // blocked_q[u][v] is set when unit v is pending and is served ahead of unit
+  // u, so the winner is found without comparing groups or searching from the
+  // last grant. The matrix is only valid in rows of pending units.
   logic                 buffer_space;
-  logic [GROUPS-1:0]    group_grant;
+  logic [NUM_UNITS-1:0] winner;
   logic [NUM_UNITS-1:0] grant;
   logic                 push;
 
@@ -124,24 +96,27 @@ module event_reporter #(
   assign buffer_space = buffer_count_q < 3'(DEPTH);
 
   always_comb begin
-    grant = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_grant[g] = buffer_space & group_pending[g] & !(|(group_pending & ((GROUPS'(1) << g) - 1'b1)));
-      grant = grant | ({NUM_UNITS{group_grant[g]}} & group_pick[g]);
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      winner[u] = pending_q[u] & !(|blocked_q[u]);
     end
   end
 
-  assign push = |group_grant;
+  assign grant = {NUM_UNITS{buffer_space}} & winner;
+  assign push  = buffer_space & (|pending_q);
 
-  logic [GROUPS-1:0][NUM_UNITS-1:0] above_pick;
+  // The pointer of the granted group moves to the granted unit
+  logic [NUM_UNITS-1:0] above_grant;
+  logic [GROUPS-1:0]    group_grant;
 
   always_comb begin
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      above_grant[u] = |(winner & ((NUM_UNITS'(1) << u) - 1'b1));
+    end
     for (int g = 0; g < GROUPS; g++) begin
-      logic [NUM_UNITS-1:0] above;
+      group_grant[g] = 1'b0;
       for (int u = 0; u < NUM_UNITS; u++) begin
-        above[u] = |(group_pick[g] & ((NUM_UNITS'(1) << u) - 1'b1));
+        group_grant[g] = group_grant[g] | (grant[u] & (slot_q[u].group == 2'(g)));
       end
-      above_pick[g] = above;
     end
   end
 
@@ -151,9 +126,90 @@ module event_reporter #(
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         if (group_grant[g]) begin
-          above_last_q[g] <= above_pick[g];
+          above_last_q[g] <= above_grant;
         end
       end
+    end
+  end
+
+  // PRECEDENCE UPDATE
+  // Each entry is formed for three cases (row unit granted, column unit
+  // granted, neither) and the grant selects one of them. Only a grant in the
+  // row unit's next group moves the pointer that orders the pair.
+  function automatic logic served_before(logic [NUM_UNITS-1:0] above, int v, int u);
+    return (above[v] & !above[u]) | ((above[v] == above[u]) & (v < u));
+  endfunction
+
+  logic [NUM_UNITS-1:0][1:0]           kept_group;     // next group unless granted
+  logic [NUM_UNITS-1:0]                kept_pending;   // next pending unless granted
+  logic [NUM_UNITS-1:0][NUM_UNITS-1:0] blocked_next;
+
+  always_comb begin
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      kept_group[u]   = (arrival_fire_q[u] & !pending_q[u]) ? group[u] : slot_q[u].group;
+      kept_pending[u] = arrival_fire_q[u] | pending_q[u];
+    end
+
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      for (int v = 0; v < NUM_UNITS; v++) begin
+        logic row_granted;
+        logic column_granted;
+        logic neither_granted;
+        logic moved;
+        logic between;
+        logic order;
+
+        // Row unit granted, a refill into the same group goes last
+        row_granted = arrival_fire_q[u] & kept_pending[v]
+                    & ((kept_group[v] < group[u])
+                       | ((kept_group[v] == group[u])
+                          & ((group[u] == slot_q[u].group) | served_before(above_last_q[group[u]], v, u))));
+
+        // Column unit granted, a refill into the same group goes last
+        column_granted = arrival_fire_q[v]
+                       & ((group[v] < kept_group[u])
+                          | ((group[v] == kept_group[u]) & (kept_group[u] != slot_q[v].group)
+                             & served_before(above_last_q[kept_group[u]], v, u)));
+
+        // Another unit granted
+        moved   = 1'b0;
+        between = 1'b0;
+        for (int w = 0; w < NUM_UNITS; w++) begin
+          if (w != u && w != v) begin
+            logic hit;
+            hit   = grant[w] & (slot_q[w].group == kept_group[u]);
+            moved = moved | hit;
+            if ((v < w && w < u) || (u < w && w < v)) begin
+              between = between | hit;
+            end
+          end
+        end
+        if (moved) begin
+          order = (v < u) ? !between : between;
+        end else begin
+          order = served_before(above_last_q[kept_group[u]], v, u);
+        end
+        neither_granted = kept_pending[v]
+                        & ((kept_group[v] < kept_group[u]) | ((kept_group[v] == kept_group[u]) & order));
+
+        if (u == v) begin
+          blocked_next[u][v] = 1'b0;
+        end else if (grant[u]) begin
+          blocked_next[u][v] = row_granted;
+        end else if (grant[v]) begin
+          blocked_next[u][v] = column_granted;
+        end else begin
+          blocked_next[u][v] = neither_granted;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked_q <= '0;
+    end else begin
+      blocked_q <= blocked_next;
     end
   end
 
@@ -267,8 +323,8 @@ module event_reporter #(
   always_comb begin
     granted_record = '0;
     for (int u = 0; u < NUM_UNITS; u++) begin
-      granted_record.unit       = granted_record.unit | ({4{grant[u]}} & 4'(u));
-      granted_record.event_slot = granted_record.event_slot | ({$bits(slot_t){grant[u]}} & slot_q[u]);
+      granted_record.unit       = granted_record.unit | ({4{winner[u]}} & 4'(u));
+      granted_record.event_slot = granted_record.event_slot | ({$bits(slot_t){winner[u]}} & slot_q[u]);
     end
   end
 

@@ -16,13 +16,15 @@ FAST = "fast_1p32V_m40C"
 # The first rule that matches a check, start point and end point names the
 # class. Names are those of sign-off's endpoint table.
 LOOP = r"u_track_loop\.(estimate|drift)_q\["
+BANK_ENABLE = r"u_capture_ctrl\.(enable_pin_q|write_pin_q)\["
 CLASSES = [
     ("reset release", r"recovery|removal", r".", r"."),
     ("loop register to loop register", r".", LOOP, LOOP),
     ("configuration into the loop", r".", r"u_config_shadow\.", LOOP),
     ("other paths into the loop", r".", r".", LOOP),
-    ("configuration into the bank enables", r".", r"u_config_shadow\.", r"u_capture_ctrl\.|u_readout\.|bank"),
+    ("configuration into the bank enables", r".", r"u_config_shadow\.", BANK_ENABLE),
     ("configuration, other paths", r".", r"u_config_shadow\.", r"."),
+    ("other paths into the bank enables", r".", r".", BANK_ENABLE),
     ("evt_ready to the output registers", r".", r"^evt_ready$", r"."),
     ("rd_ready to the output registers", r".", r"^rd_ready$", r"."),
     ("event reporter", r".", r"u_event_reporter\.|^evt_", r"u_event_reporter\.|^evt_"),
@@ -75,6 +77,7 @@ read_spef {spef}
 set ::env(SAMPLE_PERIOD_NS) {period}
 source {sdc}
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 {reports}
 """
