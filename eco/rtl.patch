@@ -1,8 +1,8 @@
 diff --git a/rtl/fmtrig.sv b/rtl/fmtrig.sv
-index 7886612..31095b9 100644
+index 8ac8ed6..5022c44 100644
 --- a/rtl/fmtrig.sv
 +++ b/rtl/fmtrig.sv
-@@ -125,6 +125,7 @@ module fmtrig
+@@ -173,6 +173,7 @@ module fmtrig
    logic        loop_valid;
    logic [23:0] estimate;
    logic [23:0] drift;
@@ -10,7 +10,7 @@ index 7886612..31095b9 100644
  
    freq_diff u_freq_diff (
      .clk       (clk),
-@@ -142,6 +143,7 @@ module fmtrig
+@@ -192,6 +193,7 @@ module fmtrig
      .s10_magnitude (magnitude),
      .s10_valid     (cordic_valid),
      .s10_ovr       (cordic_ovr),
@@ -18,7 +18,7 @@ index 7886612..31095b9 100644
      .freq          (freq),
      .freq_valid    (freq_valid),
      .error         (error),
-@@ -209,6 +211,20 @@ module fmtrig
+@@ -259,6 +261,20 @@ module fmtrig
  
    assign trig_out = trig;
  
@@ -133,10 +133,10 @@ index 013f14f..27d91be 100644
        ADDR_HOP_LOW:      read_data = global_work_q.hop_threshold[7:0];
        ADDR_HOP_HIGH:     read_data = global_work_q.hop_threshold[15:8];
 diff --git a/rtl/track_loop.sv b/rtl/track_loop.sv
-index 3996740..01a8ca2 100644
+index f9caa03..95e4a9d 100644
 --- a/rtl/track_loop.sv
 +++ b/rtl/track_loop.sv
-@@ -9,6 +9,7 @@ module track_loop (
+@@ -11,6 +11,7 @@ module track_loop (
    input  logic [15:0]              s10_magnitude,
    input  logic                     s10_valid,
    input  logic                     s10_ovr,
@@ -144,7 +144,7 @@ index 3996740..01a8ca2 100644
    input  logic [15:0]              freq,
    input  logic                     freq_valid,
    output logic [15:0]              error,
-@@ -57,7 +58,8 @@ module track_loop (
+@@ -59,7 +60,8 @@ module track_loop (
    assign loop_hold = !s10_valid
                     | cfg.loop_hold
                     | (cfg.overrange_hold & s10_ovr)
