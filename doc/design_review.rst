@@ -282,3 +282,84 @@ them.
        keep the setup and hold margins.
      - ``runs/spares_base.rst``, recovery and removal figures in
        ``runs/timing_eco_1_2.rst``
+
+Release 1.3 speed grade
+-----------------------
+
+The plan for release 1.3 (one layout of each revision signed off at
+8.510 ns and at 8.000 ns) was reviewed in the same way, against the
+requirements, the plan, the specification, the constraints, the Makefile
+and the 1.2 timing records. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - Each CORDIC stage chains two micro-rotations, and the second takes
+       its direction from the first one's y sign, the last bit of that
+       adder to settle. The worst CORDIC paths of 1.1 start at such a bit
+       (+0.254 ns at 8.51 ns, depth 21). The 16-cycle latency fixes the
+       stage count, so moving work between stages leaves the depth of the
+       worst stage, about -0.13 ns at 8.0 ns.
+     - Both directions of the second micro-rotation are formed while the
+       first settles, and the sign picks one. The outputs stay bit-exact.
+     - ``runs/timing_classes_1_3.rst`` (CORDIC class before and after),
+       ``tests/cordic`` (equivalence with the earlier stage, and a broken
+       copy rejected)
+   * - SG-2
+     - The gain shadow into ``u_track_loop.drift_q`` (+0.344 ns at
+       8.51 ns) is a true single-cycle path after every COMMIT, so a
+       multicycle would be false. A decoded copy loaded a cycle later
+       moves the loop a sample late, and one loaded from the transfer
+       register without a matching name falls outside the COMMIT bound
+       and is timed single-cycle from ``ring_clk``. The same shadows
+       start the bank enable paths.
+     - No multicycle. One-hot gain registers
+       (``gain_k1_select_shadow_q``, ``gain_k2_select_shadow_q``) are
+       loaded from the transfer register on the same COMMIT load, and
+       their names fall under the COMMIT bound and crossing entry. The
+       bank enables are measured with them.
+     - ``runs/timing_classes_1_3.rst`` (configuration and bank enable
+       classes), the locked bench at both periods, sign-off's crossing
+       check
+   * - SG-3
+     - The period stood in the SDC of both modes (clock and crossing
+       bound), in the Makefile and in the first clock of ``design.json``,
+       so a 125 MHz configuration that changed only its limits file would
+       fail sign-off's SDC check, run the bench at 117.5 MS/s, close the
+       flow at 8.51 ns and measure power at 117.5 MHz.
+     - ``SAMPLE_PERIOD_NS``, set by each configuration's modes and by the
+       Makefile, gives the SDC its period and crossing bound. Each 125 MHz
+       configuration has its own design file with ``clk`` at 8.0 ns, and
+       the flow closes at 8.0 ns.
+     - ``signoff/fmtrig_125.toml``, ``signoff/fmtrig_125_eco.toml``,
+       ``design_125.json``, bench throughput of 125 MS/s in both
+   * - SG-4
+     - Recovery had no row in the budget. The synchronized reset reached
+       every ``clk`` register through one net (+0.313 ns at 8.51 ns in the
+       1.2 base and +0.263 ns in its ECO), so about -0.20 and -0.25 ns at
+       8.0 ns, and the metal-only ECO cannot buffer it.
+     - Recovery is a budget row with +0.15 ns in the base. Each region of
+       the sample domain has its own two-stage synchronizer, all released
+       on the same edge from the timed ``rst_n``, so the reset nets stay
+       inside their regions and the first accepted sample does not move.
+     - ``runs/timing_classes_1_3.rst`` (reset release class before and
+       after), the locked bench's reset runs, ``scripts/reset_xcheck.py``
+       and the scan shift simulation
+   * - SG-5
+     - The plan met the SRAM read and the output ports with early clock
+       taps. Port budgets count from the mean clock arrival, so insertion
+       is no term of those paths, and with 0.536 of 0.6 ns of skew used,
+       early taps for twelve SRAMs and the east strip would break the skew
+       limit or the port-register window. Its class estimates also left
+       every class between +0.385 and +0.51 ns at 8.51 ns unseen.
+     - The 1.2 tree stays unless a path only the tree can fix is found.
+       The fixes rest on sign-off's timing at 8.0 ns on the 1.2 layouts of
+       both revisions.
+     - ``runs/timing_classes_1_3.rst`` (measurement on the 1.2 layouts),
+       clock tree check of both revisions

@@ -9,7 +9,7 @@ the interface specification, and the function in the specification.
 Clocks and port timing
 ----------------------
 
-* ``clk`` (8.510 ns) enters at the southwest corner, where the
+* ``clk`` (8.510 ns or 8.000 ns, by speed grade) enters at the southwest corner, where the
   downconverter's clock tap lands beside its data. The block's insertion
   delay from the ``clk`` pin to its registers is at most 3.0 ns at every
   corner, and its skew at most 0.6 ns. The measured figures are in the
@@ -34,6 +34,31 @@ ports                             clock   outside     direction
 ``ring_in*``, ``ring_out*``       ring    16 ns       in and out
 ================================  ======  ==========  ============
 
+Speed grades
+------------
+
+Each revision has one layout, signed off at both sample periods. The
+grade changes only the period of ``clk`` and the bound on the crossings
+between ``clk`` and ``ring_clk``, which is one period. Port budgets in ns,
+uncertainty, derates, the ring clock and scan shift are the same in both.
+The chip must time the block with the SDC of the grade it is built for.
+
+=====================  ===============================  ===============================
+item                   117.5 MHz                        125 MHz
+=====================  ===============================  ===============================
+``clk`` period         8.510 ns                         8.000 ns
+SDC variable           ``SAMPLE_PERIOD_NS=8.51``        ``SAMPLE_PERIOD_NS=8.0``
+hand-off SDC           ``fmtrig_func_117p5.sdc``,       ``fmtrig_func_125.sdc``,
+                       ``fmtrig_shift_117p5.sdc``       ``fmtrig_shift_125.sdc``
+base sign-off          ``signoff/fmtrig.toml``          ``signoff/fmtrig_125.toml``
+ECO sign-off           ``signoff/fmtrig_eco.toml``      ``signoff/fmtrig_125_eco.toml``
+power goal (base/ECO)  54.0 / 53.4 mW                   57.4 / 56.8 mW
+=====================  ===============================  ===============================
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` read the period from
+``SAMPLE_PERIOD_NS`` and stop with an error when it is not set. The Liberty
+views hold no period, so one set serves both grades.
+
 Resets
 ------
 
@@ -41,8 +66,8 @@ Resets
   register on ``clk``, within its 3.0 ns budget. Both copies must be
   released on the same edge, so that their timestamps count from the same
   cycle and the cross-channel trigger router sees a constant offset. The
-  block times the release into its reset synchronizer (recovery and
-  removal) for this reason.
+  block times the release into its six reset synchronizers, one for each
+  region of the sample domain (recovery and removal), for this reason.
 * ``ring_rst_n`` is asynchronous.
 * At power-up both resets must be asserted together for at least 4
   ``ring_clk`` cycles with both clocks running. That is the only way the
@@ -159,7 +184,8 @@ and ``make views-eco`` those of the ECO revision into
 * Liberty for each corner, each written with that corner alone loaded and
   without the SDC's driving cells and port loads, since the chip times its
   own drivers and loads;
-* SDC for the ``func`` and ``shift`` modes.
+* SDC for the ``func`` and ``shift`` modes, one file for each speed grade
+  (``fmtrig_MODE_117p5.sdc`` and ``fmtrig_MODE_125.sdc``).
 
 Each signal pin of the abstract carries the antenna areas of its net inside
 the block, given on the pin's own layer. An input pin gives the gate area of

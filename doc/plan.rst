@@ -3,7 +3,7 @@ FM/PM trigger block: specification
 
 The block ``fmtrig`` is the FM/PM trigger of one receive channel of the
 spectrum analyzer's acquisition ASIC. It takes one complex sample per cycle
-of the 117.5 MHz sample clock from the digital downconverter, measures its
+of the sample clock from the digital downconverter, measures its
 phase and instantaneous frequency, removes the carrier offset with a
 second-order tracking loop, and runs a set of duration-qualified trigger
 units on the result. A trigger pulses ``trig_out``, reports a 64-bit event
@@ -18,16 +18,19 @@ clocking and resets, and the physical plan.
 Clocks and rates
 ----------------
 
-=============  =========  =============================================
-clock          period     use
-=============  =========  =============================================
-``clk``        8.510 ns   samples, loop, units, reporter, capture
-``ring_clk``   40 ns      register ring, configuration working copy
-=============  =========  =============================================
+=============  ====================  ==========================================
+clock          period                use
+=============  ====================  ==========================================
+``clk``        8.510 ns or 8.000 ns  samples, loop, units, reporter, capture
+``ring_clk``   40 ns                 register ring, configuration working copy
+=============  ====================  ==========================================
 
-The clocks are asynchronous. In scan shift (mode ``shift``) both run at
+The block is sold in two speed grades from one layout: 117.5 MHz
+(8.510 ns) and 125 MHz (8.000 ns). Every function, latency and budget in
+ns below is the same in both, and the layout is closed at 8.000 ns. The
+clocks are asynchronous. In scan shift (mode ``shift``) both run at
 40 ns. The block accepts one sample in every ``clk`` cycle with every unit
-enabled, so its throughput is 117.5 MS/s. ``NUM_UNITS`` sets the number of
+enabled, so its throughput is 117.5 MS/s or 125 MS/s. ``NUM_UNITS`` sets the number of
 trigger units (4 to 12). The hardened block has ``NUM_UNITS`` = 8, the
 count that brings the synthesized netlist nearest to the planned 30,000
 cells.
@@ -316,6 +319,11 @@ COMMIT transfer
   ``ring_clk`` cycles apart each apply exactly the registers of their own
   write.
 * XFER_STATUS shows a transfer under way or queued.
+* The loop gains K1 and K2 are also held decoded, one-hot, in
+  ``gain_k1_select_shadow_q`` and ``gain_k2_select_shadow_q``. They are
+  loaded from the transfer register on the same load as the other shadows,
+  so a COMMIT reaches the loop on the next sample and the decode is not on
+  the loop path. Their names keep them under the COMMIT crossing's bound.
 
 SNAPSHOT transfer
 ~~~~~~~~~~~~~~~~~
@@ -342,6 +350,26 @@ are active low, asserted asynchronously and released through a two-stage
 synchronously to ``clk`` (see the integration notes), so that both copies
 of the block start their timestamps on the same edge. Each reset is also
 synchronized into the other domain.
+
+In the sample domain each region has its own synchronizer, placed among its
+registers, so that no reset net has to cross the die in one cycle:
+
+=========================  =============================================
+synchronizer               registers
+=========================  =============================================
+``u_rst_sync_input``       input register, CORDIC
+``u_rst_sync_loop``        phase difference, loop, fan-out, arm request
+``u_rst_sync_units``       trigger units, combiner
+``u_rst_sync_reporter``    event reporter
+``u_rst_sync_capture``     capture write control
+``u_rst_sync_readout``     readout
+=========================  =============================================
+
+All six have the same two stages and take ``rst_n`` directly. Its release
+is timed into every first stage from the chip's register (recovery), so
+every region leaves reset on the same edge. A release that missed that
+timing could free the regions a cycle apart, which is why the recovery of
+``rst_n`` is a checked path and not a false path.
 
 =======================  ==============================================
 reset                    effect
@@ -464,26 +492,37 @@ Timing budget
 
 Budgets are at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
 0.25 ns setup uncertainty and scan flip-flops (about 0.54 ns clock to
-output and 0.30 ns setup). Port delays count from the mean arrival of
-``clk`` at the block's registers.
+output and 0.30 ns setup), for the 125 MHz grade. The 117.5 MHz grade has
+0.51 ns more on every register path and the same port budgets in ns. Port
+delays count from the mean arrival of ``clk`` at the block's registers.
 
 ===================================  ==========================================
-path                                 budget
+path                                 budget at 8.000 ns
 ===================================  ==========================================
-I/Q port to the input register       8.51 - 3.0 - 0.25 = 5.26 ns
-trigger register to ``trig_out``     8.51 - 3.8 - 0.25 = 4.46 ns
-buffer heads to ``evt_*``, ``rd_*``  8.51 - 4.3 - 0.25 = 3.96 ns
-``evt_ready``, ``rd_ready`` inward   3.96 ns, at most two logic levels
-SRAM ``A_DOUT`` to bank register     about 1.3 ns after the 6.45 ns access
-loop register to loop register       about 7.0 ns of logic and wire
+I/Q port to the input register       8.0 - 3.0 - 0.25 = 4.75 ns
+trigger register to ``trig_out``     8.0 - 3.8 - 0.25 = 3.95 ns
+buffer heads to ``evt_*``, ``rd_*``  8.0 - 4.3 - 0.25 = 3.45 ns
+``evt_ready``, ``rd_ready`` inward   3.45 ns, at most two logic levels
+``rst_n`` to the synchronizers       8.0 - 3.0 - 0.25 = 4.75 ns (recovery)
+synchronized reset to its region     about 7.0 ns of wire and buffers
+SRAM ``A_DOUT`` to bank register     about 0.98 ns after the 6.45 ns access
+loop register to loop register       about 6.5 ns of logic and wire
+CORDIC stage                         two micro-rotations, about 6.5 ns
 ring ports                           40 - 16 - 0.25 = 23.75 ns
 ===================================  ==========================================
 
-The loop budget is 8.51 ns less 0.54 ns clock to output, 0.30 ns setup,
-0.25 ns uncertainty and about 0.43 ns of derate. The restructured loop
-estimates at about 5.6 ns of gates. At the trial placement the worst
-slack must be no worse than -0.43 ns and the loop path must keep at least
-+0.3 ns. At sign-off the loop keeps at least +0.2 ns as the ECO's reserve.
+The loop budget is 8.0 ns less 0.54 ns clock to output, 0.30 ns setup,
+0.25 ns uncertainty and about 0.40 ns of derate. The loop's gains come
+decoded from registers. Each CORDIC stage forms its second micro-rotation
+for both directions and picks one on the first rotation's y sign, so the
+sign is not on the adders' path.
+
+Sign-off margins at 8.000 ns are +0.05 ns of setup at the slow corner,
++0.10 ns on the worst path into the loop registers, +0.05 ns of hold at
+the fast corner, +0.15 ns of recovery in the base revision and +0.05 ns in
+the ECO revision, which cannot add a buffer to a reset net, and +0.05 ns of
+removal. At 8.510 ns the margins of release 1.2 hold: +0.10 ns of setup,
++0.05 ns of hold and +0.2 ns into the loop.
 
 Floorplan
 ---------

@@ -7,6 +7,9 @@
 VIEW_DIR := $(OUT)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
+VIEW_GRADES := 117p5 125
+VIEW_PERIOD_117p5 := 8.51
+VIEW_PERIOD_125 := 8.0
 VIEW_THREADS ?= 3
 
 VIEW_GDS := $(VIEW_DIR)/$(DESIGN).gds
@@ -14,7 +17,7 @@ VIEW_LEF := $(VIEW_DIR)/$(DESIGN).lef
 VIEW_NETLISTS := $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).pg.v
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(grade).sdc))
 VIEW_TIMING_SDC := $(VIEW_DIR)/timing_model_func.sdc
 
 VIEW_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_DESIGN=$(DESIGN) VIEW_THREADS=$(VIEW_THREADS)
@@ -96,14 +99,17 @@ views-liberty: $(VIEW_LIBS)
 # CONSTRAINTS
 # Each mode's SDC read on the final database at every corner, so that the
 # reference pins chosen for the port budgets sit nearest the mean arrival at
-# all three.
-VIEW_SDC_HASHES := $(foreach mode,$(VIEW_MODES),$(OUT)/hash/views_sdc_$(mode))
+# all three. One file for each mode and speed grade, named
+# DESIGN_MODE_GRADE.sdc, with the grade's sample period and crossing bound.
+VIEW_SDC_HASHES := $(foreach mode,$(VIEW_MODES),$(foreach grade,$(VIEW_GRADES),$(OUT)/hash/views_sdc_$(mode)_$(grade)))
 
-$(VIEW_SDC_HASHES): $(OUT)/hash/views_sdc_%: constraints/%.sdc $(VIEW_SPEFS) flow/views_sdc.tcl flow/platform.tcl FORCE
+$(VIEW_SDC_HASHES): $(OUT)/hash/views_sdc_%: $(MODE_SDC) $(VIEW_SPEFS) flow/views_sdc.tcl flow/platform.tcl FORCE
 	@$(call update_hash,$* $(VIEW_CORNERS))
 
 $(VIEW_SDCS): $(VIEW_DIR)/$(DESIGN)_%.sdc: $(OUT)/hash/views_sdc_%
-	$(call run,$(VIEW_ENV) VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views_sdc.tcl,7_5_views_sdc_$*)
+	$(call run,$(VIEW_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_NAME=$* \
+		SAMPLE_PERIOD_NS=$(VIEW_PERIOD_$(word 2,$(subst _, ,$*))) VIEW_CORNERS="$(VIEW_CORNERS)" \
+		$(OPENROAD) flow/views_sdc.tcl,7_5_views_sdc_$*)
 	@grep "^views:" $(OUT)/logs/7_5_views_sdc_$*.log
 
 views-sdc: $(VIEW_SDCS)

@@ -11,6 +11,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-set sdc $::env(VIEW_DIR)/$::env(VIEW_DESIGN)_$mode.sdc
+set sdc $::env(VIEW_DIR)/$::env(VIEW_DESIGN)_$::env(VIEW_NAME).sdc
 write_sdc -no_timestamp $sdc
-puts "views: $sdc at $::env(VIEW_CORNERS)"
+puts "views: $sdc at $::env(VIEW_CORNERS), sample period $::env(SAMPLE_PERIOD_NS) ns"
