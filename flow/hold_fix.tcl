@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
     lappend far_sinks [list $inst $x $y $slew]
 }
 set index 0
+set buffered_sinks {}
 foreach sink $far_sinks {
     lassign $sink inst x y slew
     set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
@@ -47,6 +48,7 @@ foreach sink $far_sinks {
         -buffer_name hold_fix_clock_$index -net_name hold_fix_clock_net_$index
     set leaf_net [[$inst findITerm CLK] getNet]
     $leaf_net setSigType CLOCK
+    lappend buffered_sinks [string map {\\ {}} [$inst getName]]
     puts [format "hold fix: %s gets a clock leaf buffer of its own (%.3f ns of slew)" [$inst getName] $slew]
     incr index
 }
@@ -57,15 +59,22 @@ foreach sink $far_sinks {
 # ended near +0.046 ns of hold at the fast corner. Each endpoint under the
 # margin gets a delay cell at its pin, if its setup slack can pay for it.
 # Ports keep the chip's own budget and are only listed.
+# A register behind a new clock leaf buffer captures later by the buffer's
+# wires as well, which have no parasitics until they are routed. At 8.0 ns
+# the shift paths into 15 such unit shadows lost 0.05 ns after routing, so
+# those endpoints take a wider margin.
 set hold_margin 0.09
+set buffered_margin 0.16
 set setup_floor 1.0
-report_checks -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
-    -slack_max $hold_margin -format end -digits 3 > $reports/hold_fix_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 -sort_by_slack \
+    -slack_max $buffered_margin -format end -digits 3 > $reports/hold_fix_before.rpt
 set endpoints {}
 set report [open $reports/hold_fix_before.rpt]
 foreach line [split [read $report] \n] {
     if {[regexp {^(\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin slack]} {
-        if {$slack < $hold_margin} { lappend endpoints [list $pin $slack] }
+        set register [string map {\\ {}} [file dirname $pin]]
+        set margin [expr {$register in $buffered_sinks ? $buffered_margin : $hold_margin}]
+        if {$slack < $margin} { lappend endpoints [list $pin $slack] }
     }
 }
 close $report
