@@ -30,3 +30,8 @@ spares_pass2,2026-12-26,dc78e13,6_final,0.225,0.000,0.088,0,0,803766,tie nets re
 eco_metal_pass2,2026-12-26,dc78e13,6_final,0.174,0.000,0.087,0,0,803766,metal-only hop hold on spares_pass2: 135 spares used 2 spare diodes moved for antennas; signoff: frozen (0 added removed moved) equiv crossings antenna slack pass; fails clocks (base's two spare pins) and record; 41.48 mW
 spares_pass3,2026-12-26,168d46a,6_final,0.225,0.000,0.088,0,0,,spares_pass2 from its post-route database with the hold fix stage giving the two slow clock pins a leaf buffer; signoff --only clocks,slack pass; the trial ECO on it found the kept 740 um clock net over the antenna ratio at the new buffer (fixed in a3fbd23)
 signoff_release_clean_1_2,2026-12-26,a3fbd23,6_final,0.225,0.000,0.088,0,0,803870,make signoff SIGNOFF_FLAGS=--record in a clean checkout (started at d486625 and moved to a3fbd23 before the hold fix stage): base SIGNOFF PASS 42.28 mW skew 0.536 ns insertion 2.473 ns 30 delay cells and 2 clock leaf buffers in the hold fix; metal-only ECO SIGNOFF PASS 41.49 mW setup +0.227 hold +0.087 with 0 cells added removed or moved and 135 spares used; every own check passed on both; make views and views-eco written
+measure_1_2_base,2026-12-26,eecd205,6_final,-0.285,,0.088,0,,,signoff --only timing of fmtrig_125 on the 1.2 base layout (clean build of a3fbd23): failing classes reset release -0.197 configuration into the loop -0.166 evt_ready -0.119 event reporter -0.285 CORDIC -0.080 (runs/timing_classes_1_3.rst)
+measure_1_2_eco,2026-12-26,eecd205,6_final,-0.283,,0.087,0,,,signoff --only timing of fmtrig_125_eco on the 1.2 ECO layout: as the base with recovery -0.247 and the ring reset's load control into the unit shadows -0.095
+t1,2026-12-26,3e3a419,5_1_global_route,-0.26,-1.43,0.00,0,,,8.0 ns flow with regional reset synchronizers and one-hot gain shadows only (old CORDIC and reporter): worst class CORDIC; reset release +0.76 at global route
+t2,2026-12-26,dfccc2a,6_final,0.405,0.000,0.037,0,,,all 1.3 RTL with the precedence matrix reporter: global route -0.08 / -0.24 ns; signoff --only timing at 8.0 ns setup +0.405 hold +0.037 (15 new clock leaf buffers on unit shadows cost the shift hold paths 0.05 ns after routing); 8.51 ns setup +0.915
+t3,2026-12-26,dfccc2a,6_final,0.430,0.000,0.089,0,,,worktree of dfccc2a with an uncommitted reporter: as t2 but the grant precomputed into one-hot registers instead of the matrix: global route -0.10 / -1.59 ns with evt_ready -0.08; signoff --only timing at 8.0 ns setup +0.430 hold +0.089; not kept

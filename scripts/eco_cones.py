@@ -712,10 +712,12 @@ def build(arguments):
     # CHANGED PINS
     # A pin of an existing register changes when its cone reaches a new
     # register, or when its structure and its support both differ from the
-    # base netlist's. A differing structure over the same support is most
-    # likely a remap by ABC and is left to the equivalence check.
+    # base netlist's and z3 cannot prove the two functions equal. A differing
+    # structure over the same support is most likely a remap by ABC and is
+    # left to the equivalence check.
     changed = []
     restructured = []
+    same_function = []
     reaches = {}
     for name in existing:
         cell_type, pins, outputs = eco.cells[name]
@@ -742,7 +744,12 @@ def build(arguments):
                     reason = "pin not connected in the base"
                 elif eco.sign(bit, signatures) != base.sign(base_bit, signatures):
                     if support != base.support(base_bit):
-                        reason = "support differs from the base"
+                        # ABC may keep a redundant input in one synthesis and
+                        # drop it in the other, so the function decides.
+                        if patch.prover is not None and patch.prover.equal(bit, base_bit):
+                            same_function.append(f"{database_name}/{pin}")
+                        else:
+                            reason = "support differs from the base"
                     elif arguments.patch_restructured:
                         reason = "structure differs from the base"
                     else:
@@ -813,6 +820,9 @@ def build(arguments):
     report.append(f"changed register pins: {len(changed)}")
     report += [f"  {name}/{pin}  {reason}" for name, pin, _, reason in changed]
     report.append(f"pins remapped by synthesis over the same support, not patched: {len(restructured)}")
+    report.append(f"pins over a different support proved the same function, not patched: {len(same_function)}")
+    for name in same_function:
+        report.append(f"  {name}")
     report.append(f"database registers missing from the ECO netlist: {len(missing)}")
     report += [f"  {name}" for name in missing[:40]]
     report.append(f"logic cells copied: {sum(patch.copied.values())}")
