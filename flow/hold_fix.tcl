@@ -13,9 +13,12 @@ foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$
 # The tree builder hung two spare flops of the reserve in the east strip,
 # where the registers around them are gated, straight on a leaf net 740 um
 # from its driver, and their clock pins saw 229 ps of slew at the typical
-# corner against 150, and 0.28 ns at the slow corner. No other register
-# pin saw more than 0.21 ns there. A register whose clock pin sees more than
-# 0.24 ns at the slow corner gets a leaf buffer of its own beside it.
+# corner against 150, and 0.28 ns at the slow corner. At 8.0 ns the
+# sg13g2_buf_4 leaves below the window gates of two trigger units left 15
+# register pins over 0.24 ns at the slow corner. A leaf driver of such a pin
+# is sized up first, which also brings its registers earlier. A pin still
+# over 0.24 ns gets a leaf buffer of its own beside it, which adds a buffer
+# to its insertion delay, so that stays the exception.
 # Giving one to every sink over 150 um from its driver at the tree stage
 # took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
@@ -28,13 +31,44 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+proc slow_clock_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+        set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+        set slew [get_property [get_pins $name/CLK] slew_max]
+        if {$slew > 0.24} { lappend pins [list $inst $slew] }
+    }
+    return $pins
+}
+
+set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set resized {}
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [slow_clock_pins $block] {
+        set net [[[lindex $pin 0] findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set drivers [lsort -unique [concat $drivers [list [$iterm getInst]]]] }
+        }
+    }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {![dict exists $next_size $master]} continue
+        set bigger [dict get $next_size $master]
+        set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$driver getName]]]
+        replace_cell [get_cells $name] $bigger
+        $driver setPlacementStatus PLACED
+        lappend resized $driver
+        puts "hold fix: clock leaf [$driver getName] from $master to $bigger"
+    }
+}
+set resized [lsort -unique $resized]
+
 set dbu [$block getDefUnits]
 set far_sinks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
-    set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
-    set slew [get_property [get_pins $name/CLK] slew_max]
-    if {$slew <= 0.24} continue
+foreach pin [slow_clock_pins $block] {
+    lassign $pin inst slew
     lassign [$inst getLocation] x y
     lappend far_sinks [list $inst $x $y $slew]
 }
@@ -111,9 +145,9 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ROUTE AGAIN
-# Only the nets of the new cells lost their wires.
+# Only the nets of the new and resized cells lost their wires.
 foreach inst [$block getInsts] {
-    if {![string match hold_fix_* [$inst getName]]} continue
+    if {![string match hold_fix_* [$inst getName]] && $inst ni $resized} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -141,6 +175,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 if {[check_antennas -report_file $reports/hold_fix_antennas.rpt]} { error "hold fix: antenna violations left" }
 if {![design_is_routed]} { error "hold fix: nets left unrouted" }
-puts "hold fix: $inserted delay cells inserted, [llength $skipped] endpoints left alone, [llength $far_sinks] clock leaf buffers"
+puts "hold fix: $inserted delay cells inserted, [llength $skipped] endpoints left alone, [llength $resized] clock leaves resized, [llength $far_sinks] clock leaf buffers"
 
 write_stage 5_4_hold_fix
