@@ -277,10 +277,12 @@ SIGNOFF_FLAGS ?=
 BASE_CONFIGS := $(DESIGN) $(DESIGN)_125
 ECO_CONFIGS := $(DESIGN)_eco $(DESIGN)_125_eco
 
-# Starts one signoff run in the background. Its verdict line and exit status
-# land in build/signoff/NAME.log and NAME.status.
+# Starts one signoff run in the background after $(2) seconds. Its verdict
+# line and exit status land in build/signoff/NAME.log and NAME.status. The
+# 125 MHz run starts five minutes after the other, so that two runs with
+# --record never rewrite runs/signoff.csv at the same moment.
 signoff_start = mkdir -p build/signoff && rm -f build/signoff/$(1).status && \
-	{ $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
+	{ sleep $(2); $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
 	echo $$? > build/signoff/$(1).status; } &
 
 # Waits for the runs, then checks each run's latency and splits its power.
@@ -309,7 +311,7 @@ signoff:
 signoff-base: gds final
 	@failed=""; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(foreach config,$(BASE_CONFIGS),$(call signoff_start,$(config))) \
+	$(call signoff_start,$(DESIGN),0) $(call signoff_start,$(DESIGN)_125,300) \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-layout-bad || failed="$$failed check-layout-bad"; \
 	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb || failed="$$failed scan"; \
@@ -328,7 +330,7 @@ signoff-eco: eco-layout
 	POWER_ODB=$(ECO_DIR)/final.odb POWER_TOML=$(ECO_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
 		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(DESIGN)_power.toml $(ECO_DIR)/power_sources.toml || \
 		failed="$$failed power-sources"; \
-	$(foreach config,$(ECO_CONFIGS),$(call signoff_start,$(config))) \
+	$(call signoff_start,$(DESIGN)_eco,0) $(call signoff_start,$(DESIGN)_125_eco,300) \
 	$(PYTHON) scripts/check_clock_tree.py --odb $(ECO_DIR)/final.odb --spef '$(ECO_DIR)/final_{corner}.spef' \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \

@@ -575,6 +575,61 @@ foreach net_name [lsort -unique $over_limit] {
 }
 puts "eco: $fanout_buffers spare buffers put in for fanout"
 
+# LONG WIRES ON WEAK DRIVERS
+# At 8.0 ns an input bound 360 um from the sg13g2_nor4_1 that drives its old
+# net took that net to 3.46 ns of slew at the slow corner. An input more than
+# 200 um from a driver that is not a strong buffer moves behind the free
+# spare buffer nearest that driver, if the buffer is nearer than the input.
+set long_limit [expr {200 * $dbu}]
+set long_loads [dict create]
+dict for {name spare} $bound {
+    foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial]} continue
+        if {![dict exists $nets_before [$net getName]]} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        if {[regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [center [$driver getInst]] dx dy
+        lassign [center $spare] sx sy
+        if {abs($dx - $sx) + abs($dy - $sy) <= $long_limit} continue
+        dict lappend long_loads [$net getName] [list $spare [[$iterm getMTerm] getName]]
+    }
+}
+set long_buffers 0
+dict for {net_name loads} $long_loads {
+    set net [$block findNet $net_name]
+    lassign [center [[driver_of $net] getInst]] x y
+    set best ""
+    foreach key {sg13g2_buf_4 sg13g2_buf_8} {
+        if {![dict exists $spares $key]} continue
+        foreach spare [dict get $spares $key] {
+            if {[dict exists $used [$spare getName]]} continue
+            lassign [center $spare] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $spare
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "" || $best_distance >= $long_limit} {
+        puts "eco: long wire of $net_name left as it is, no free spare buffer within [expr {$long_limit / $dbu}] um of its driver"
+        continue
+    }
+    dict set used [$best getName] "long:$net_name"
+    dict set bound "long:$net_name" $best
+    $best setDoNotTouch 0
+    take_input $best A $net
+    set copy [odb::dbNet_create $block "eco_long_$long_buffers"]
+    [$best findITerm X] connect $copy
+    foreach load $loads { take_input {*}$load $copy }
+    puts [format "eco: %s feeds %d far inputs through %s, %.0f um from its driver" \
+        $net_name [llength $loads] [$best getName] [expr {double($best_distance) / $dbu}]]
+    incr long_buffers
+}
+puts "eco: $long_buffers spare buffers put in for long wires"
+
 # NOTHING BUT CONNECTIONS
 set places_after [cell_places]
 if {$places_after ne $places_before} {
@@ -702,6 +757,7 @@ puts $report [format "%-34s %6d" "nets added" $added_nets]
 puts $report [format "%-34s %6d" "inputs moved for fanout" $spread]
 puts $report [format "%-34s %6d" "inputs on high ties" $const_high]
 puts $report [format "%-34s %6d" "spare buffers for fanout" $fanout_buffers]
+puts $report [format "%-34s %6d" "spare buffers for long wires" $long_buffers]
 puts $report [format "%-34s %6d" "spare diodes for antennas" [llength $antenna_diodes]]
 foreach line $antenna_diodes { puts $report "  $line" }
 puts $report ""
