@@ -355,7 +355,7 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_power_breakdown.py tests/test_changed_layers.py tests/test_eco_spares.py
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) --no-print-directory -C tests/cordic check check-bad
-	$(MAKE) --no-print-directory -C tests/event_reporter check check-bad
+	$(MAKE) --no-print-directory -C tests/event_reporter check check-bad check-mutants
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
