@@ -119,20 +119,20 @@ Test
   their BIST ports tied off.
 * From release 1.2 the spare flip-flops are in the chains, and the ECO
   revision uses spares without changing a chain, so both revisions have
-  the same chains. A shift must run for the longest chain, 1,457 flops.
-  The lengths below are those of release 1.2.
+  the same chains. A shift must run for the longest chain, 1,456 flops.
+  The lengths below are those of release 1.3.
 
 ======  ==========  ====  ====
 chain   clock       base  ECO
 ======  ==========  ====  ====
-0       clk         582   582
-1       clk         582   582
-2       clk         582   582
-3       clk         582   582
-4       clk         582   582
-5       clk         582   582
-6       clk         583   583
-7       ring_clk    1457  1457
+0       clk         594   594
+1       clk         594   594
+2       clk         594   594
+3       clk         594   594
+4       clk         594   594
+5       clk         594   594
+6       clk         594   594
+7       ring_clk    1456  1456
 ======  ==========  ====  ====
 
 Revisions
@@ -141,10 +141,12 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision is the RTL of commit f985470 (release 1.1), which is
-  the RTL frozen at commit 73ab98e with the clock gates of the register
-  groups added (commits 01c7091 and f985470). LOOP_CTRL bits 7 to 3 are
-  reserved, read as 0 and ignore writes.
+* The base revision is the RTL of commit dfccc2a (release 1.3). It has
+  the function of the RTL frozen at commit 73ab98e, with the clock gates of
+  release 1.1 and the timing changes of release 1.3 (six reset
+  synchronizers, decoded loop gains, the reporter's precedence matrix and
+  the CORDIC stage). LOOP_CTRL bits 7 to 3 are reserved, read as 0 and
+  ignore writes.
 * The ECO revision adds the hop hold (specification, hop hold). LOOP_CTRL
   bits 7 to 3 hold HOP_HOLD, the number of valid samples (0 to 31) for which
   the tracking loop holds its estimate and drift after a frequency-edge
@@ -157,15 +159,17 @@ release 1.2), so its layout has every cell of the base in its place and
 differs only in the wiring of Metal1 to Metal5 and Via1 to Via4. Both are built from one
 checkout:
 
-========================  =======================  ===============================
-item                      base                     ECO
-========================  =======================  ===============================
-design file list          ``design.json``          ``eco/design.json``
-RTL                       ``rtl/``                 ``rtl/`` with ``eco/rtl.patch``
-build                     ``make gds final``       ``make eco-layout``
-final database and views  ``build/fmtrig/``        ``build/eco_layout/``
-sign-off configuration    ``signoff/fmtrig.toml``  ``signoff/fmtrig_eco.toml``
-========================  =======================  ===============================
+========================  ===========================  ===============================
+item                      base                         ECO
+========================  ===========================  ===============================
+design file list          ``design.json``              ``eco/design.json``
+125 MHz design file       ``design_125.json``          ``eco/design_125.json``
+RTL                       ``rtl/``                     ``rtl/`` with ``eco/rtl.patch``
+build                     ``make gds final``           ``make eco-layout``
+final database and views  ``build/fmtrig/``            ``build/eco_layout/``
+sign-off, 117.5 MHz       ``signoff/fmtrig.toml``      ``signoff/fmtrig_eco.toml``
+sign-off, 125 MHz         ``signoff/fmtrig_125.toml``  ``signoff/fmtrig_125_eco.toml``
+========================  ===========================  ===============================
 
 Hand-off views
 --------------

@@ -10,8 +10,8 @@ revisions of the block, each built from that commit by ``make``:
   spare cells (``flow/eco_metal.tcl``), before it new cells placed by
   ``flow/eco.tcl``.
 
-GDS, LEF, Liberty, netlists, SPEF and the SDC of each mode are build
-products and are not committed. ``make views`` and ``make views-eco``
+GDS, LEF, Liberty, netlists, SPEF and the SDC of each mode and speed grade
+are build products and are not committed. ``make views`` and ``make views-eco``
 write them from the final databases, as the integration notes describe.
 To rebuild a release, check out its commit into an empty folder and run
 ``make signoff``, which builds both revisions and runs sign-off and every
@@ -23,7 +23,56 @@ release  commit      change
 1.0      0bc249c     first release, both revisions signed off
 1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
 1.2      d83b4b1     spare cells in the base, the hop hold as a metal-only ECO
+1.3      RELEASE13   a 125 MHz speed grade of both revisions on one layout each
 =======  ==========  ==========================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit RELEASE13, which added this section to the release
+notes. It sells the block in a second speed grade: the same layout of each
+revision runs at 125 MHz (8.000 ns) as well as at 117.5 MHz. Each layout is
+closed at 8.000 ns and signed off under four configurations, ``fmtrig``
+and ``fmtrig_eco`` at 117.5 MHz and ``fmtrig_125`` and ``fmtrig_125_eco``
+at 125 MHz, which include the locked 125 MHz limits. Release 1.2 still
+builds from its commit, d83b4b1. Pins, outline, macro places, power grid,
+clock tree plan, spare plan, function, latency and the locked bench are
+those of 1.2.
+
+Every file that builds or judges the design is as in commit 06a5f2c, and
+the commits after it change only documents, run records, and the CI
+target and tests that run the reporter's two bench-surviving mutants
+(``tests/event_reporter``). Every figure of 1.3 comes from one
+``make signoff SIGNOFF_FLAGS=--record`` of 06a5f2c in a clean checkout
+that stayed on that commit (``runs/signoff_release_clean.rst``), which
+also wrote the hand-off views of both revisions.
+
+* One period for each grade: ``SAMPLE_PERIOD_NS``, set by each
+  configuration's modes and by the Makefile, gives both modes' SDC the
+  sample period and the crossing bound. The 125 MHz configurations have
+  their own design files with ``clk`` at 8.0 ns, so their bench,
+  throughput and power run at that period.
+* The failing path classes at 8.0 ns were measured first, with sign-off's
+  timing group on the 1.2 layouts, and each fix answers one of them
+  (``runs/timing_classes_1_3.rst``, ``runs/rtl_1_3.rst``): six reset
+  synchronizers, one for each region of the sample domain; one-hot loop
+  gain shadows loaded on the COMMIT load; a precedence matrix arbiter in
+  the event reporter; both directions of each CORDIC stage's second
+  micro-rotation. The base RTL is frozen at commit dfccc2a, and the hop
+  hold patch is rebased on it.
+* The hold fix stage sizes up the clock leaves of register pins with slow
+  clock slew before it gives a pin a leaf buffer, and holds the registers
+  behind a new leaf buffer to a wider margin.
+* The metal-only ECO proves a changed cone's function before it patches
+  one whose support differs from the base, and moves a spare input far
+  from a weak driver behind a free spare buffer.
+* ``make signoff`` runs the two grades' sign-offs of each layout side by
+  side, and the views carry the SDC of each mode for both grades.
+* The findings SG-1 to SG-5 of the design review are in its table.
+
+The figures, and the runs and commits they come from, are in the README's
+table, ``runs/timing_base_1_3.rst``, ``runs/timing_eco_1_3.rst`` and
+``runs/power_1_3.rst``.
 
 Release 1.2
 -----------
@@ -103,7 +152,8 @@ outline are those of 1.0.
 * The ECO patch is rebased on the new RTL with its content unchanged.
 
 The figures and the runs and commits they come from are in the README's
-table and in ``runs/power_base.rst`` and ``runs/power_eco.rst``.
+table of release 1.2 (commit d83b4b1) and in ``runs/power_base.rst`` and
+``runs/power_eco.rst``.
 
 Release 1.0
 -----------

@@ -1,7 +1,8 @@
 # Twinberry-FMT: FM/PM trigger block
 
 `fmtrig` is the FM/PM trigger of one receive channel of a real-time spectrum
-analyzer's acquisition ASIC, in IHP SG13G2 at 117.5 MHz. It takes one 32-bit
+analyzer's acquisition ASIC, in IHP SG13G2, sold at 117.5 MHz and, from
+release 1.3, in a 125 MHz speed grade from the same layout. It takes one 32-bit
 complex sample per cycle from the digital downconverter, measures phase and
 instantaneous frequency with a pipelined vectoring CORDIC, removes the
 carrier offset with a second-order tracking loop, and runs eight
@@ -11,14 +12,17 @@ pre-trigger capture held in twelve 512x32 SRAMs, which is then read out.
 Configuration arrives over an 8-bit register ring on its own 25 MHz clock.
 The block is flat, about 30,000 cells, and is placed twice on the chip.
 
-![Routed layout of the base, release 1.2](runs/route_spares_small.png)
+![Routed layout of the base, release 1.3](runs/route_1_3_small.png)
 
-Two revisions are delivered. The base is the RTL frozen at commit 73ab98e
-with the clock gates of release 1.1 (commit f985470), and from release 1.2
-it carries spare cells. The ECO revision adds the hop hold (LOOP_CTRL bits
-7 to 3) on the base's routed database, from release 1.2 as a metal-only
-change on those spares. Both revisions are signed off: `signoff run` ends
-SIGNOFF PASS for `signoff/fmtrig.toml` and `signoff/fmtrig_eco.toml`, and
+Two revisions are delivered. The base has the function of the RTL frozen at
+commit 73ab98e, with the clock gates of release 1.1 and the timing changes
+of release 1.3 (base RTL of commit dfccc2a), and from release 1.2 it
+carries spare cells. The ECO revision adds the hop hold (LOOP_CTRL bits 7
+to 3) on the base's routed database, from release 1.2 as a metal-only
+change on those spares. Each revision has one layout, closed at 8.000 ns
+and signed off in both speed grades: `signoff run` ends SIGNOFF PASS for
+`signoff/fmtrig.toml` and `signoff/fmtrig_eco.toml` (117.5 MHz) and for
+`signoff/fmtrig_125.toml` and `signoff/fmtrig_125_eco.toml` (125 MHz), and
 every own check passes on both layouts. Releases are named by commit
 (`doc/release.rst`).
 
