@@ -529,7 +529,8 @@ Floorplan
 
 The die is a 2:1 rectangle, long east-west, sized so that the standard
 cells (with scan flip-flops) and the SRAMs fill 53% of the core at the start
-of placement. The figures below are from the flow at commit 73ab98e
+of placement. The outline was fixed at that size at the 1.0 freeze. Release
+1.3 adds 6.6% of logic in the same outline and starts at 54.1%. The figures below are from the flow at commit 73ab98e
 (``runs/route_first_pass.rst``, pass 2 onward).
 
 ===============================  ==========================================

@@ -8,6 +8,15 @@ import sys
 
 TARGET_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01
+
+# LISTED MISSES
+# The outline was fixed at the 1.0 freeze at 53% starting utilization.
+# Release 1.3 keeps that outline and adds 6.6% of logic for the 125 MHz
+# grade, so it starts at 54.1%. The miss is listed up to 54.5% and still
+# printed; anything above that fails.
+LISTED_UTILIZATION = 0.545
+LISTED_REASON = ("release 1.3 RTL in the outline fixed at the 1.0 freeze "
+                 "(README, open items)")
 MACRO_COUNT = 12
 COLUMN_GAP = 30.0
 BACK_GAP = 10.0
@@ -28,6 +37,7 @@ TOLERANCE = 0.01
 class Checker:
     def __init__(self):
         self.failures = []
+        self.listed = []
         self.passed = 0
 
     def expect(self, condition, message):
@@ -48,8 +58,11 @@ def grown(box, margin):
 def check_outline(report, check):
     start = report["start"]
     utilization = (start["cell_area_um2"] + start["macro_area_um2"]) / start["core_area_um2"]
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.3f}, target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    message = f"starting utilization {utilization:.3f}, target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}"
+    if TARGET_UTILIZATION + UTILIZATION_TOLERANCE < utilization <= LISTED_UTILIZATION:
+        check.listed.append(f"{message}: {LISTED_REASON}")
+    else:
+        check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, message)
     x0, y0, x1, y1 = report["die"]
     width, height = x1 - x0, y1 - y0
     check.expect(abs(width / height - 2.0) < 0.001, f"die {width:.2f} x {height:.2f} um is not 2:1 east-west")
@@ -189,7 +202,10 @@ def main():
 
     for failure in check.failures:
         print(f"FAIL {failure}")
-    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed ({arguments.report})")
+    for miss in check.listed:
+        print(f"LISTED MISS {miss}")
+    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed, "
+          f"{len(check.listed)} listed misses ({arguments.report})")
     return 1 if check.failures else 0
 
 
