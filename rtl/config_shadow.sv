@@ -107,10 +107,16 @@ module config_shadow
   // The loop reads its gains one-hot. They are decoded from the transfer
   // register on the same load as the global shadow, so a COMMIT still takes
   // effect on the next sample and the decode stays off the loop path.
+  // Icarus takes no member of a parameter, so the defaults pass through a
+  // constant net.
+  global_cfg_t global_default;
+
+  assign global_default = GLOBAL_CFG_DEFAULT;
+
   always_ff @(posedge clk) begin
     if (load_defaults) begin
-      gain_k1_select_shadow_q <= 16'(1) << GLOBAL_CFG_DEFAULT.gain_k1;
-      gain_k2_select_shadow_q <= 16'(1) << GLOBAL_CFG_DEFAULT.gain_k2;
+      gain_k1_select_shadow_q <= 16'(1) << global_default.gain_k1;
+      gain_k2_select_shadow_q <= 16'(1) << global_default.gain_k2;
     end else if (commit_load) begin
       gain_k1_select_shadow_q <= 16'(1) << cfg_xfer_global.gain_k1;
       gain_k2_select_shadow_q <= 16'(1) << cfg_xfer_global.gain_k2;

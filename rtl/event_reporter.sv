@@ -151,6 +151,8 @@ module event_reporter #(
     end
 
     for (int u = 0; u < NUM_UNITS; u++) begin
+      logic [NUM_UNITS-1:0] blocked_row;
+
       for (int v = 0; v < NUM_UNITS; v++) begin
         logic row_granted;
         logic column_granted;
@@ -193,15 +195,19 @@ module event_reporter #(
                         & ((kept_group[v] < kept_group[u]) | ((kept_group[v] == kept_group[u]) & order));
 
         if (u == v) begin
-          blocked_next[u][v] = 1'b0;
+          blocked_row[v] = 1'b0;
         end else if (grant[u]) begin
-          blocked_next[u][v] = row_granted;
+          blocked_row[v] = row_granted;
         end else if (grant[v]) begin
-          blocked_next[u][v] = column_granted;
+          blocked_row[v] = column_granted;
         end else begin
-          blocked_next[u][v] = neither_granted;
+          blocked_row[v] = neither_granted;
         end
       end
+
+      // Icarus takes no element of a two-dimensional packed array with two
+      // loop indices on the left, so each row is formed on its own.
+      blocked_next[u] = blocked_row;
     end
   end
 
