@@ -4,7 +4,7 @@
 # patched, so the base database still builds from them.
 ECO_OUT := build/eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_FREEZE := dfccc2a
+ECO_FREEZE := 23f3610
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/* tb/*)) design.json
 ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
