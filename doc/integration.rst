@@ -141,7 +141,7 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision is the RTL of commit dfccc2a (release 1.3). It has
+* The base revision is the RTL of commit 23f3610 (release 1.3). It has
   the function of the RTL frozen at commit 73ab98e, with the clock gates of
   release 1.1 and the timing changes of release 1.3 (six reset
   synchronizers, decoded loop gains, the reporter's precedence matrix and

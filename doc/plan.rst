@@ -530,7 +530,7 @@ Floorplan
 The die is a 2:1 rectangle, long east-west, sized so that the standard
 cells (with scan flip-flops) and the SRAMs fill 53% of the core at the start
 of placement. The outline was fixed at that size at the 1.0 freeze. Release
-1.3 adds 6.6% of logic in the same outline and starts at 54.1%. The figures below are from the flow at commit 73ab98e
+1.3 adds 6.3% of logic cells in the same outline and starts at 54.1%. The figures below are from the flow at commit 73ab98e
 (``runs/route_first_pass.rst``, pass 2 onward).
 
 ===============================  ==========================================
@@ -617,7 +617,7 @@ SRAM or its halo moves to the nearest free edge of the halo, which puts
 clusters at the channel mouths, and a point with no register within
 100 um is dropped. Every register is then within about 100 um of a
 cluster. In all the base of release 1.3 has 772 spare logic cells and 149
-spare flip-flops (116 reserve clusters), 2.8% of its 32,824 logic cells,
+spare flip-flops (116 reserve clusters), 2.8% of its 32,724 logic cells,
 with 1,790 tie cells and 1,774 diodes.
 
 The hop hold patch rebased on the RTL of release 1.3 maps to 123 spare

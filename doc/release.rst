@@ -39,11 +39,10 @@ builds from its commit, d83b4b1. Pins, outline, macro places, power grid,
 clock tree plan, spare plan, function, latency and the locked bench are
 those of 1.2.
 
-Every file that builds or judges the design is as in commit 06a5f2c, and
-the commits after it change only documents, run records, and the CI
-target and tests that run the reporter's two bench-surviving mutants
-(``tests/event_reporter``). Every figure of 1.3 comes from one
-``make signoff SIGNOFF_FLAGS=--record`` of 06a5f2c in a clean checkout
+Every file that builds or judges the design is as in commit d1d978f, and
+the commits after it change only documents, run records and one comment
+in ``scripts/check_floorplan.py``. Every figure of 1.3 comes from one
+``make signoff SIGNOFF_FLAGS=--record`` of d1d978f in a clean checkout
 that stayed on that commit (``runs/signoff_release_clean.rst``), which
 also wrote the hand-off views of both revisions.
 
@@ -58,7 +57,7 @@ also wrote the hand-off views of both revisions.
   synchronizers, one for each region of the sample domain; one-hot loop
   gain shadows loaded on the COMMIT load; a precedence matrix arbiter in
   the event reporter; both directions of each CORDIC stage's second
-  micro-rotation. The base RTL is frozen at commit dfccc2a, and the hop
+  micro-rotation. The base RTL is frozen at commit 23f3610, and the hop
   hold patch is rebased on it.
 * The hold fix stage sizes up the clock leaves of register pins with slow
   clock slew before it gives a pin a leaf buffer, and holds the registers

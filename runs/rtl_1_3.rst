@@ -6,7 +6,7 @@ layouts (``runs/timing_classes_1_3.rst``). The outputs stay bit- and
 cycle-exact: the locked bench passes every run at 8.51 ns and at 8.0 ns in
 both revisions (125 MS/s, 16 cycles of trigger latency at 8.0 ns), and the
 ports, latency and reset behaviour are unchanged. The base RTL is frozen at
-commit dfccc2a (``make eco-base-unchanged``), and the hop hold patch is
+commit 23f3610 (``make eco-base-unchanged``), and the hop hold patch is
 rebased on it with the same changes.
 
 ================================  ==========================  ==================================
@@ -104,12 +104,25 @@ already at the plan's limit. The 0.12 ns were lost in five
 ``sg13g2_buf_1`` wire buffers, which the flow's repair at 8.0 ns sizes, so
 no RTL change was made.
 
+Icarus
+------
+
+The clean checkout's first run of the release (of commit 06a5f2c) stopped
+at the four-state reset check: Icarus could not compile the reporter's
+``blocked_next[u][v]`` on the left of an assignment with two loop indices,
+nor a member of the parameter ``GLOBAL_CFG_DEFAULT``. Commit 23f3610 forms
+each row of the matrix on its own and passes the defaults through a
+constant net. The bench, the differential simulation and both revisions'
+reset checks pass on it, but its netlist is not byte-identical to that of
+06a5f2c, so the first run was stopped and the release was run again from
+the new freeze.
+
 Cost and mutants
 ----------------
 
 Synthesis counts 30,792 logic cells for release 1.2 at 8.51 ns, 30,449 at
-8.0 ns with the reset and gain changes alone (trial ``t1``), and 32,824
-with the reporter and CORDIC changes as well (``synth_logic.rpt`` of each
-build), 6.6% more than 1.2. Sign-off's mutant check passes on both revisions. Its
+8.0 ns with the reset and gain changes alone (trial ``t1``), and 32,724
+with the reporter and CORDIC changes as well (commit 23f3610,
+``synth_logic.rpt`` of each build), 6.3% more than 1.2. Sign-off's mutant check passes on both revisions. Its
 survivors in the new reporter logic are listed in ``runs/mutants.rst``
 with the test that kills them.

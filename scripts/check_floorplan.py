@@ -11,7 +11,7 @@ UTILIZATION_TOLERANCE = 0.01
 
 # LISTED MISSES
 # The outline was fixed at the 1.0 freeze at 53% starting utilization.
-# Release 1.3 keeps that outline and adds 6.6% of logic for the 125 MHz
+# Release 1.3 keeps that outline and adds 6.3% of logic cells for the 125 MHz
 # grade, so it starts at 54.1%. The miss is listed up to 54.5% and still
 # printed; anything above that fails.
 LISTED_UTILIZATION = 0.545
