@@ -570,6 +570,22 @@ foreach net_name [lsort -unique $over_limit] {
     set copy [odb::dbNet_create $block "eco_fanout_$fanout_buffers"]
     [$best findITerm X] connect $copy
     foreach load $moved_loads { take_input {*}$load $copy }
+
+    # A net that was already full keeps one load too many beside the new
+    # buffer, so its base loads nearest the buffer follow the spares.
+    lassign [center $best] bx by
+    set candidates {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || $inst eq $best || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        lassign [center $inst] ix iy
+        lappend candidates [list [expr {abs($ix - $bx) + abs($iy - $by)}] $inst [[$iterm getMTerm] getName]]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        if {[fanout $net] <= 8 || [fanout $copy] >= 8} break
+        take_input [lindex $candidate 1] [lindex $candidate 2] $copy
+        puts "eco: [[lindex $candidate 1] getName] [lindex $candidate 2] follows to eco_fanout_$fanout_buffers"
+    }
     if {[fanout $net] > 8 || [fanout $copy] > 8} { error "eco: $net_name still over the fanout limit" }
     incr fanout_buffers
 }
