@@ -37,7 +37,9 @@ ports                             clock   outside     direction
 Speed grades
 ------------
 
-Each revision has one layout, signed off at both sample periods. The
+The 125 MHz grade belongs to release 1.3, which is not released yet
+(README). From that release each revision has one layout, signed off at
+both sample periods. The
 grade changes only the period of ``clk`` and the bound on the crossings
 between ``clk`` and ``ring_clk``, which is one period. Port budgets in ns,
 uncertainty, derates, the ring clock and scan shift are the same in both.
@@ -120,7 +122,8 @@ Test
 * From release 1.2 the spare flip-flops are in the chains, and the ECO
   revision uses spares without changing a chain, so both revisions have
   the same chains. A shift must run for the longest chain, 1,456 flops.
-  The lengths below are those of release 1.3.
+  The lengths below are those of the release 1.3 trial ``t2`` (release
+  1.2: 582 on chains 0 to 5, 583 on chain 6, 1,457 on chain 7).
 
 ======  ==========  ====  ====
 chain   clock       base  ECO
@@ -141,7 +144,8 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision is the RTL of commit 23f3610 (release 1.3). It has
+* The base revision of release 1.2 is the RTL of commit f985470, and
+  that of the coming release 1.3 the RTL of commit 23f3610. The latter has
   the function of the RTL frozen at commit 73ab98e, with the clock gates of
   release 1.1 and the timing changes of release 1.3 (six reset
   synchronizers, decoded loop gains, the reporter's precedence matrix and

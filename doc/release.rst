@@ -23,36 +23,22 @@ release  commit      change
 1.0      0bc249c     first release, both revisions signed off
 1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
 1.2      d83b4b1     spare cells in the base, the hop hold as a metal-only ECO
-1.3      RELEASE13   a 125 MHz speed grade of both revisions on one layout each
 =======  ==========  ==========================================================
 
-Release 1.3
------------
+Work toward release 1.3
+-----------------------
 
-Release 1.3 is commit RELEASE13, which added this section to the release
-notes. It sells the block in a second speed grade: the same layout of each
-revision runs at 125 MHz (8.000 ns) as well as at 117.5 MHz. Each layout is
-closed at 8.000 ns and signed off under four configurations, ``fmtrig``
-and ``fmtrig_eco`` at 117.5 MHz and ``fmtrig_125`` and ``fmtrig_125_eco``
-at 125 MHz, which include the locked 125 MHz limits. Release 1.2 still
-builds from its commit, d83b4b1. Pins, outline, macro places, power grid,
-clock tree plan, spare plan, function, latency and the locked bench are
-those of 1.2.
-
-Every file that builds or judges the design is as in commit d1d978f, and
-the commits after it change only documents, run records and one comment
-in ``scripts/check_floorplan.py``. Every figure of 1.3 comes from one
-``make signoff SIGNOFF_FLAGS=--record`` of d1d978f in a clean checkout
-that stayed on that commit (``runs/signoff_release_clean.rst``), which
-also wrote the hand-off views of both revisions.
+Release 1.3, a 125 MHz speed grade of both revisions on one layout each,
+is not released. Main carries its design and flow changes, listed here for
+the release that will take them:
 
 * One period for each grade: ``SAMPLE_PERIOD_NS``, set by each
   configuration's modes and by the Makefile, gives both modes' SDC the
-  sample period and the crossing bound. The 125 MHz configurations have
-  their own design files with ``clk`` at 8.0 ns, so their bench,
-  throughput and power run at that period.
+  sample period and the crossing bound. The 125 MHz configurations
+  (``fmtrig_125``, ``fmtrig_125_eco``) include the locked 125 MHz limits
+  and have their own design files with ``clk`` at 8.0 ns.
 * The failing path classes at 8.0 ns were measured first, with sign-off's
-  timing group on the 1.2 layouts, and each fix answers one of them
+  timing group on the 1.2 layouts, and each RTL fix answers one of them
   (``runs/timing_classes_1_3.rst``, ``runs/rtl_1_3.rst``): six reset
   synchronizers, one for each region of the sample domain; one-hot loop
   gain shadows loaded on the COMMIT load; a precedence matrix arbiter in
@@ -63,15 +49,15 @@ also wrote the hand-off views of both revisions.
   clock slew before it gives a pin a leaf buffer, and holds the registers
   behind a new leaf buffer to a wider margin.
 * The metal-only ECO proves a changed cone's function before it patches
-  one whose support differs from the base, and moves a spare input far
-  from a weak driver behind a free spare buffer.
+  one whose support differs from the base, moves a spare input far from a
+  weak driver behind a free spare buffer, and moves base loads behind a
+  fanout buffer when a full net would stay over the limit.
 * ``make signoff`` runs the two grades' sign-offs of each layout side by
   side, and the views carry the SDC of each mode for both grades.
 * The findings SG-1 to SG-5 of the design review are in its table.
 
-The figures, and the runs and commits they come from, are in the README's
-table, ``runs/timing_base_1_3.rst``, ``runs/timing_eco_1_3.rst`` and
-``runs/power_1_3.rst``.
+The clean-checkout runs and what stopped them are in
+``runs/signoff_release_clean.rst`` and the README.
 
 Release 1.2
 -----------

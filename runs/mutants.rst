@@ -113,3 +113,28 @@ enable (``!ring_rst_n`` stuck at 1 in a unit window gate of
 ``u_ring_regs``), and sign-off proved it equivalent, so it is not counted.
 A mutant that stops the clock of a gate (the clock pin of a status copy
 gate stuck at 1) was caught by ``case=arbitration``.
+
+Release 1.3 work
+----------------
+
+The RTL changes for the 125 MHz grade (``runs/rtl_1_3.rst``) made sign-off
+draw its mutants again. In the clean-checkout run
+``signoff_release_clean_1_3_b`` (commit d1d978f) the mutant check passes
+in the base, with four survivors:
+
+* ``u_ring_rst_to_clk.rst_meta_q`` never reset (survivor 11, all modules)
+  and ``u_readout.reading_q`` never reset (survivor 102, control logic),
+  as in 1.1 and 1.2;
+* ``'kept_group[u] != slot_q[v].group'`` stuck at 1 (survivor 2) and bit 4
+  of ``above_last_q[kept_group[u]]`` stuck at 1 in
+  ``above[v] == above[u]`` (survivor 18), both in the new precedence
+  matrix of the event reporter.
+
+The locked bench cannot change, so the two new survivors get a better test
+of their own: ``make -C tests/event_reporter check-mutants``, which CI
+runs, builds each of them with ``tests/event_reporter/mutate.py`` and runs
+the differential simulation against the reporter of eecd205. Both fail it
+(``mutant group_kept caught``, ``mutant pointer_bit4 caught``) within the
+500,000 cycles of seed 1. Survivor 18 is rebuilt there with bit 4 forced
+in the equality term of the column case's call only; sign-off's report
+names the function's line and not the call.

@@ -35,3 +35,8 @@ measure_1_2_eco,2026-12-26,eecd205,6_final,-0.283,,0.087,0,,,signoff --only timi
 t1,2026-12-26,3e3a419,5_1_global_route,-0.26,-1.43,0.00,0,,,8.0 ns flow with regional reset synchronizers and one-hot gain shadows only (old CORDIC and reporter): worst class CORDIC; reset release +0.76 at global route
 t2,2026-12-26,dfccc2a,6_final,0.405,0.000,0.037,0,,,all 1.3 RTL with the precedence matrix reporter: global route -0.08 / -0.24 ns; signoff --only timing at 8.0 ns setup +0.405 hold +0.037 (15 new clock leaf buffers on unit shadows cost the shift hold paths 0.05 ns after routing); 8.51 ns setup +0.915
 t3,2026-12-26,dfccc2a,6_final,0.430,0.000,0.089,0,,,worktree of dfccc2a with an uncommitted reporter: as t2 but the grant precomputed into one-hot registers instead of the matrix: global route -0.10 / -1.59 ns with evt_ready -0.08; signoff --only timing at 8.0 ns setup +0.430 hold +0.089; not kept
+p4,2026-12-26,49dc4e4,6_final,0.405,0.000,0.090,0,,,t2 from its post-route database with the hold fix sizing up three clock leaves instead of 15 leaf buffers: clk skew 0.492 ns insertion 2.452 ns (check_clock_tree PASS); view SDC of both grades written
+t2c,2026-12-26,06a5f2c,6_final,0.403,0.000,0.089,0,,,metal-only ECO on p4: 151 spares used with 7 spare buffers for long wires; signoff --only timing of fmtrig_125_eco setup +0.403 hold +0.089 and of fmtrig_eco +0.913; frozen equiv crossings antenna routing placement structure pass; skew 0.491 ns
+signoff_release_clean_1_3_a,2026-12-26,06a5f2c,6_final,,,,0,,,clean checkout: base flow built; four-state reset check failed to compile in Icarus (reporter blocked_next[u][v] and a parameter member); stopped during its sign-offs
+signoff_release_clean_1_3_b,2026-12-26,d1d978f,6_final,0.263,0.000,,0,,,clean checkout of the Icarus-compatible RTL 23f3610: every path class passes at 8.0 ns but clk skew 0.774 ns at slow (own check) and two spare clock pins at 151.9 ps typical (signoff clocks) in both grades; ECO stage stopped on a net over the fanout limit
+p6eco,2026-12-26,5f452de,6_final,,,,0,,,ECO stage of 5f452de on the base of signoff_release_clean_1_3_b: one base load follows to the fanout buffer; 181 spares used with 3 spare buffers for fanout and 4 for long wires

@@ -1,6 +1,52 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.3 attempts
+--------------------
+
+Two clean-checkout runs of ``make signoff SIGNOFF_FLAGS=--record`` were
+started for release 1.3. Neither ends in a release.
+
+Run ``signoff_release_clean_1_3_a`` (commit 06a5f2c) built the base at
+8.0 ns, and its four-state reset check then failed to compile: Icarus
+could not take the reporter's ``blocked_next[u][v]`` on the left of an
+assignment with two loop indices, nor a member of the parameter
+``GLOBAL_CFG_DEFAULT``. Commit 23f3610 rewrote both, but its netlist is
+not byte-identical to that of 06a5f2c, so the run was stopped while its
+sign-offs ran and the base RTL was frozen again at 23f3610.
+
+Run ``signoff_release_clean_1_3_b`` (commit d1d978f, base RTL 23f3610)
+started at 06:56 in an empty build folder and stayed on its commit. Its
+base flow took 52 minutes. Its results:
+
+==================================  =============================================
+step                                base
+==================================  =============================================
+four-state reset check              pass, 20,000 cycles
+scan shift, 8 chains                pass (594 to 595 flops on ``clk``, 1,454 on ``ring_clk``)
+base RTL and netlist unchanged      pass (23f3610, same netlist)
+checks fail on bad inputs           both rejected as expected
+TopMetal2 (``check_top_metal``)     pass
+clock tree (``check_clock_tree``)   fail: clk skew 0.774 ns at the slow corner (limit 0.6)
+sign-off ``clocks``, both grades    fail: two spare clock pins at 151.9 ps, typical (limit 150)
+sign-off slack, both grades         pass, every path class with room
+                                    (``runs/timing_classes_1_3.rst``)
+ECO stage (``flow/eco_metal.tcl``)  fail: a net left over the fanout limit
+==================================  =============================================
+
+The base's latest clock pins are the event reporter's and readout's
+registers (2.663 ns at the slow corner) and its earliest some spare
+flip-flops of the reserve (1.850 ns). The tree builder's own estimate
+already showed 1.40 ns of skew, against 0.91 ns for the layout of trial
+``t2`` (base RTL dfccc2a, the same function), whose final skew was
+0.492 ns. The tree builder's ``-balance_levels`` is obsolete in this
+OpenROAD and changed nothing in a rerun of the tree stage on the run's
+placement. The two spare pins were under the hold fix stage's 0.24 ns
+limit at the slow corner, which is now 0.225 ns, and the ECO stage now
+moves base loads behind a fanout buffer when a full net stays over the
+limit (commit 5f452de). Neither change, nor the skew, has been through a
+clean run.
+
 Release 1.2
 -----------
 

@@ -107,3 +107,107 @@ mux, ``repair_design`` had built the one reset net of 4,132 endpoints as
 chains of ``sg13g2_buf_1`` across the die (7.4 ns to ``evt_data[0]_reg``).
 The ``evt_ready`` path has two logic levels (an AND and the entry's mux)
 behind five ``sg13g2_buf_1`` wire buffers.
+
+After: base of the clean run at 8.000 ns
+----------------------------------------
+
+Sign-off's timing under ``fmtrig_125`` in the clean-checkout run
+``signoff_release_clean_1_3_b`` (commit d1d978f, base RTL 23f3610). That
+run is not a release: its clock skew and two spare clock pins failed
+(``runs/signoff_release_clean.rst``), but every path class passes with
+room.
+
+====================================== ======== ===== ======= ======= ========= ============================================================
+class                                     worst depth failing  < 0.05 endpoints worst path
+====================================== ======== ===== ======= ======= ========= ============================================================
+reset release                            +0.467     -       0       0      4190 u_rst_sync_capture.rst_out_q/Q -> u_readout.store_q[58]/RESET_B
+loop register to loop register           +6.178     -       0       0        43 u_track_loop.drift_q[18]/Q -> u_track_loop.drift_q[19]/SCD
+configuration into the loop              +0.263     -       0       0        25 u_config_shadow.gain_k1_select_shadow_q[10]/Q -> u_track_loop.estimate_q[20]/D
+other paths into the loop                +0.443     -       0       0        28 u_freq_diff.freq_q[5]/Q -> u_track_loop.drift_q[0]/D
+configuration, other paths               +0.756     -       0       0       963 u_config_shadow.g_unit[2].window_shadow_q[36]/Q -> g_unit[2].u_trig_unit.keep_q/D
+other paths into the bank enables        +1.807     -       0       0        26 u_capture_ctrl.state_q[2]/Q -> u_capture_ctrl.enable_pin_q[4]/D
+evt_ready to the output registers        +0.320     -       0       0       212 evt_ready -> u_event_reporter.g_entry[2].entry_low_q[12]/D
+rd_ready to the output registers         +0.876     -       0       0        45 rd_ready -> rd_data[23]_reg/D
+event reporter                           +0.652     -       0       0      1544 u_event_reporter.pending_q[0]/Q -> evt_data[43]_reg/D
+SRAM read                                +0.477     -       0       0       384 g_bank[2].u_sram.u_macro/A_DOUT[4] -> u_readout.g_bank[2].data_q[4]/D
+CORDIC stage                             +0.418     -       0       0       899 u_cordic_vec.vector_q[199]/Q_N -> u_cordic_vec.vector_q[267]/D
+other                                    +0.689     -       0       0      8425 u_rst_sync_capture.rst_out_q/Q -> u_event_reporter.g_slot[2].u_low_gate.u_cell/GATE
+====================================== ======== ===== ======= ======= ========= ============================================================
+
+Hold and removal at fast_1p32V_m40C, func mode
+
+====================================== ======== ======= =========
+class                                     worst  < 0.05 endpoints
+====================================== ======== ======= =========
+reset release                            +0.259       0      4184
+loop register to loop register           +0.164       0        84
+configuration into the loop              +0.232       0         1
+other paths into the loop                +0.158       0        11
+configuration, other paths               +0.108       0      1622
+other paths into the bank enables        +0.154       0        26
+evt_ready to the output registers        +0.183       0        11
+rd_ready to the output registers         +0.142       0        14
+event reporter                           +0.095       0      1735
+SRAM read                                +2.019       0       384
+CORDIC stage                             +0.140       0       897
+other                                    +0.094       0      7026
+====================================== ======== ======= =========
+
+After: ECO revision of trial ``t2c`` at 8.000 ns
+------------------------------------------------
+
+Sign-off's timing under ``fmtrig_125_eco`` (``--only timing``) on the
+metal-only ECO of trial ``t2c``, built on the base of trial ``p4`` (base
+RTL dfccc2a, the same function as 23f3610). The clean run's ECO stage
+stopped before routing (``runs/signoff_release_clean.rst``), so no ECO of
+the 23f3610 RTL was timed.
+
+====================================== ======== ===== ======= ======= ========= ============================================================
+class                                     worst depth failing  < 0.05 endpoints worst path
+====================================== ======== ===== ======= ======= ========= ============================================================
+reset release                            +0.452     -       0       0      4190 u_rst_sync_capture.rst_out_q/Q -> u_readout.g_bank[5].data_q[31]/RESET_B
+loop register to loop register           +6.072     -       0       0        44 u_track_loop.drift_q[12]/Q -> u_track_loop.drift_q[16]/SCD
+configuration into the loop              +0.550     -       0       0        25 u_config_shadow.gain_k1_select_shadow_q[10]/Q -> u_track_loop.estimate_q[5]/D
+other paths into the loop                +0.403     -       0       0        27 u_freq_diff.freq_q[1]/Q -> u_track_loop.drift_q[6]/D
+configuration, other paths               +0.898     -       0       0       969 u_config_shadow.g_unit[5].window_shadow_q[36]/Q -> g_unit[5].u_trig_unit.keep_q/D
+other paths into the bank enables        +0.776     -       0       0        26 u_capture_ctrl.state_q[2]/Q -> u_capture_ctrl.enable_pin_q[8]/D
+evt_ready to the output registers        +0.582     -       0       0       236 evt_ready -> evt_data[62]_reg/D
+rd_ready to the output registers         +0.596     -       0       0        45 rd_ready -> rd_data[28]_reg/D
+event reporter                           +0.829     -       0       0      1457 u_event_reporter.arrival_fire_q[4]/Q -> u_event_reporter.blocked_q[38]/D
+SRAM read                                +0.452     -       0       0       384 g_bank[5].u_sram.u_macro/A_DOUT[7] -> u_readout.g_bank[5].data_q[7]/D
+CORDIC stage                             +0.458     -       0       0       862 u_cordic_vec.vector_q[102]/Q_N -> u_cordic_vec.vector_q[153]/D
+other                                    +0.705     -       0       0      8545 u_readout.pick_bank_q[0]/Q -> u_readout.select_data_q[9]/D
+====================================== ======== ===== ======= ======= ========= ============================================================
+
+Hold and removal at fast_1p32V_m40C, func mode
+
+====================================== ======== ======= =========
+class                                     worst  < 0.05 endpoints
+====================================== ======== ======= =========
+reset release                            +0.235       0      4184
+loop register to loop register           +0.174       0        80
+configuration into the loop              +0.199       0         1
+other paths into the loop                +0.149       0        15
+configuration, other paths               +0.089       0      1594
+other paths into the bank enables        +0.158       0        26
+evt_ready to the output registers        +0.181       0        15
+rd_ready to the output registers         +0.152       0         4
+event reporter                           +0.096       0      1709
+SRAM read                                +2.050       0       384
+CORDIC stage                             +0.129       0       892
+other                                    +0.090       0      7112
+====================================== ======== ======= =========
+
+Reset release
+-------------
+
+======================  ===============  ===============  ====================
+recovery, slow, 8.0 ns  1.2 base         1.2 ECO          1.3 base / ECO
+======================  ===============  ===============  ====================
+worst slack             -0.197 ns        -0.247 ns        +0.467 / +0.452 ns
+worst path depth        20 buffers       20 buffers       one region's tree
+======================  ===============  ===============  ====================
+
+The 1.3 base figure is from the clean run, the ECO figure from trial
+``t2c``. The recovery margins asked for at 8.0 ns are +0.15 ns in the base
+and +0.05 ns in the ECO revision.

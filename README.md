@@ -12,75 +12,113 @@ pre-trigger capture held in twelve 512x32 SRAMs, which is then read out.
 Configuration arrives over an 8-bit register ring on its own 25 MHz clock.
 The block is flat, about 30,000 cells, and is placed twice on the chip.
 
-![Routed layout of the base, release 1.3](runs/route_1_3_small.png)
+![Routed layout of the base, release 1.2](runs/route_spares_small.png)
 
-Two revisions are delivered. The base has the function of the RTL frozen at
-commit 73ab98e, with the clock gates of release 1.1 and the timing changes
-of release 1.3 (base RTL of commit 23f3610), and from release 1.2 it
-carries spare cells. The ECO revision adds the hop hold (LOOP_CTRL bits 7
-to 3) on the base's routed database, from release 1.2 as a metal-only
-change on those spares. Each revision has one layout, closed at 8.000 ns
-and signed off in both speed grades: `signoff run` ends SIGNOFF PASS for
-`signoff/fmtrig.toml` and `signoff/fmtrig_eco.toml` (117.5 MHz) and for
-`signoff/fmtrig_125.toml` and `signoff/fmtrig_125_eco.toml` (125 MHz), and
-every own check passes on both layouts. Releases are named by commit
-(`doc/release.rst`).
+Two revisions are delivered. The base is the RTL frozen at commit 73ab98e
+with the clock gates of release 1.1, and from release 1.2 it carries spare
+cells. The ECO revision adds the hop hold (LOOP_CTRL bits 7 to 3) on the
+base's routed database, from release 1.2 as a metal-only change on those
+spares. In release 1.2 (commit d83b4b1) both revisions are signed off:
+`signoff run` ends SIGNOFF PASS for `signoff/fmtrig.toml` and
+`signoff/fmtrig_eco.toml`, and every own check passes on both layouts.
+Releases are named by commit (`doc/release.rst`).
+
+Main carries the work of release 1.3, which is not released: the timing
+changes for 125 MHz (base RTL of commit 23f3610), the 125 MHz sign-off
+configurations `signoff/fmtrig_125.toml` and `signoff/fmtrig_125_eco.toml`,
+and a flow that closes at 8.000 ns. Its state is in "Release 1.3 status"
+below.
 
 ## Targets and results
 
-Release 1.2 (commit d83b4b1): every figure of both revisions from one
-`make signoff SIGNOFF_FLAGS=--record` of commit a3fbd23 in a clean checkout
-(run `signoff_release_clean_1_2`). Release 1.3 (commit RELEASE13): every
-figure of both revisions and both speed grades from one
-`make signoff SIGNOFF_FLAGS=--record` of commit d1d978f in a clean checkout
-that stayed on that commit (run `signoff_release_clean_1_3`,
-`runs/signoff_release_clean.rst`). Slacks are sign-off's own unless the row
-says otherwise. Releases 1.0 and 1.1 are in `doc/release.rst`.
+Release 1.1 (commit 22e2755): both revisions from `make signoff-base` and
+`make signoff-eco` with `SIGNOFF_FLAGS=--record` in a clean checkout of
+commit ad99d24 (run `record_1_1`, base flow of commit fc6f3a1), and the own
+checks from `make signoff` in a clean checkout of commit afc17ad (run
+`signoff_release_clean_1_1`). Release 1.2 (commit d83b4b1): every figure of both revisions
+from one `make signoff SIGNOFF_FLAGS=--record` of commit a3fbd23 in a clean
+checkout (run `signoff_release_clean_1_2`, `runs/signoff_release_clean.rst`).
+Slacks are sign-off's own unless the row says otherwise. Release 1.0 is in
+`doc/release.rst`.
 
-| target | limit | base 1.2 | ECO 1.2 | base 1.3, 117.5 MHz | ECO 1.3, 117.5 MHz | base 1.3, 125 MHz | ECO 1.3, 125 MHz |
-|---|---|---|---|---|---|---|---|
-| setup, `func`, slow corner, 5% OCV | 1.2: >= +0.10 ns; 1.3 at 8.0 ns: >= +0.05 ns | +0.225 ns | +0.227 ns | {b117_setup} | {e117_setup} | {b125_setup} | {e125_setup} |
-| hold, `func`, fast corner | >= +0.05 ns | +0.088 ns | +0.087 ns | {b117_hold} | {e117_hold} | {b125_hold} | {e125_hold} |
-| recovery slow, removal fast | 1.3 at 8.0 ns: >= +0.15 ns base, +0.05 ns ECO; removal >= +0.05 ns | +0.313, +0.195 ns | +0.263, +0.194 ns | {b117_rec} | {e117_rec} | {b125_rec} | {e125_rec} |
-| worst path into the loop registers, slow | 1.2: >= +0.2 ns; 1.3 at 8.0 ns: >= +0.10 ns | +0.344 ns | +0.344 ns | {b117_loop} | {e117_loop} | {b125_loop} | {e125_loop} |
-| loop register to loop register, slow (flow's report, same extraction) | | +0.919 ns | +0.919 ns | {b117_loopflow} | | {b125_loopflow} | |
-| clock insertion delay (`check_clock_tree.py`) | <= 3.0 ns | 2.473 ns | 2.473 ns | {b_ins} | {e_ins} | {b_ins} | {e_ins} |
-| clock skew, every corner and mode | <= 0.6 ns | 0.536 ns | 0.533 ns | {b_skew} | {e_skew} | {b_skew} | {e_skew} |
-| slew, capacitance, fanout | Liberty's and SDC's | no pin over | no pin over | no pin over | no pin over | no pin over | no pin over |
-| throughput | 117.5 MS/s; 125 MS/s at 8.0 ns | 117.51 MS/s | 117.51 MS/s | {b117_tp} | {e117_tp} | {b125_tp} | {e125_tp} |
-| trigger latency | constant, <= 18 cycles | 16 cycles | 16 cycles | {b117_lat} | {e117_lat} | {b125_lat} | {e125_lat} |
-| outline | 2:1, 53% starting utilization, fixed at RTL freeze | 2,494.80 x 1,247.40 um | unchanged | unchanged, 54.1% at the start (listed miss) | unchanged | unchanged | unchanged |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | unchanged | unchanged | unchanged | unchanged | unchanged |
-| TopMetal2 | the chip's | no shape | no shape | no shape | no shape | no shape | no shape |
-| static IR drop | <= 3% per rail, shared with the chip | 0.08% (0.9 mV) | 0.08% (0.9 mV) | {b117_ir} | {e117_ir} | {b125_ir} | {e125_ir} |
-| power, workload | <= 54.0 / 53.4 mW; 125 MHz: <= 57.4 / 56.8 mW | 42.3 mW | 41.5 mW | {b117_pw} | {e117_pw} | {b125_pw} | {e125_pw} |
-| DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean |
-| coverage, mutants | 90%; 85% and 70% | 99.2%, 98.8%; 29 of 30, 19 of 20 | 99.2%, 98.8%; 29 of 30, 19 of 20 | {b117_cov} | {e117_cov} | {b125_cov} | {e125_cov} |
-| spare cells | 1.2: about 2 to 3% of the logic cells | 762 logic, 147 flops (3.0%) | 135 used | 772 logic, 149 flops (2.8%) | {e_spares} | as at 117.5 MHz | as at 117.5 MHz |
-| ECO size | 1.2: metal only, 0 cells added, removed or moved | | 21 flops and 114 logic cells on spares | | {e_size} | | as at 117.5 MHz |
-| masks the ECO changes | metal and via only | | Metal1 to Metal5, Via1 to Via4 | | {e_masks} | | as at 117.5 MHz |
-| cell count | about 30,000 | 30,792 logic cells | | {b_cells} logic cells | | as at 117.5 MHz | |
+| target | limit | base 1.1 | base 1.2 | ECO 1.1 | ECO 1.2 |
+|---|---|---|---|---|---|
+| setup, `func`, slow corner, 5% OCV | >= +0.10 ns at 8.51 ns | +0.254 ns | +0.225 ns | +0.254 ns | +0.227 ns |
+| hold, `func`, fast corner | >= +0.05 ns | +0.056 ns | +0.088 ns | +0.057 ns | +0.087 ns |
+| recovery slow, removal fast | as setup and hold | +0.587, +0.222 ns | +0.313, +0.195 ns | +0.290, +0.223 ns | +0.263, +0.194 ns |
+| setup and hold, `shift` | >= 0 at 40 ns | +6.767 ns, +0.056 ns | +6.709 ns, +0.088 ns | +6.767 ns, +0.057 ns | +6.544 ns, +0.087 ns |
+| worst path into the loop registers, slow | >= +0.2 ns | +0.441 ns | +0.344 ns | +0.442 ns | +0.344 ns |
+| loop register to loop register, slow (flow's report, same extraction) | | +1.037 ns | +0.919 ns | +1.037 ns | +0.919 ns |
+| clock insertion delay (`check_clock_tree.py`) | <= 3.0 ns | 2.381 ns | 2.473 ns | 2.380 ns | 2.473 ns |
+| clock skew, every corner and mode | <= 0.6 ns | 0.488 ns | 0.536 ns | 0.484 ns | 0.533 ns |
+| slew, capacitance, fanout | Liberty's and SDC's | no pin over | no pin over | no pin over | no pin over |
+| throughput | 117.5 MS/s | 117.51 MS/s | 117.51 MS/s | 117.51 MS/s | 117.51 MS/s |
+| trigger latency | constant, <= 18 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| outline | 2:1, 53% starting utilization | 2,494.80 x 1,247.40 um | unchanged | unchanged | unchanged |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | unchanged | unchanged | unchanged |
+| TopMetal2 | the chip's | no shape | no shape | no shape | no shape |
+| static IR drop | <= 3% per rail, shared with the chip | 0.09% (1.1 mV) | 0.08% (0.9 mV) | 0.09% (1.1 mV) | 0.08% (0.9 mV) |
+| power, workload | <= 54.0 mW base, <= 53.4 mW ECO | 41.2 mW | 42.3 mW | 40.5 mW | 41.5 mW |
+| DRC, LVS | clean, no waiver | clean | clean | clean | clean |
+| coverage, mutants | 90%; 85% and 70% | 99.2%, 98.8%; 29 of 30, 19 of 20 | 99.2%, 98.8%; 29 of 30, 19 of 20 | 99.2%, 98.8%; 29 of 30, 19 of 20 | 99.2%, 98.8%; 29 of 30, 19 of 20 |
+| spare cells | 1.2: about 2 to 3% of the logic cells | | 762 logic, 147 flops (3.0%) | | 135 used, 774 left |
+| ECO size | about 100 gates and 10 flops, at most 300 cells moved; 1.2: metal only | | | 21 flops, 81 logic and 10 tie cells added, 8 removed, 0 moved | 21 flops and 114 logic cells on spares; 0 added, removed or moved |
+| masks the ECO changes | 1.2: metal and via only | | | every base layer | Metal1 to Metal5, Via1 to Via4 |
+| cell count | about 30,000 | 30,792 logic cells | 30,792 logic cells | | |
 
-Release 1.3 closes each layout at 8.000 ns and signs the same layout off at
-8.510 ns and at 8.000 ns, so the 117.5 MHz columns keep about 0.5 ns more
-on every register path. The fixes answer the path classes that sign-off
-measured at 8.0 ns on the 1.2 layouts (`runs/timing_classes_1_3.rst`, with
-the classes after, and `runs/rtl_1_3.rst`). Worst paths and the loop path
-of every configuration are in `runs/timing_base_1_3.rst`,
-`runs/timing_base_125_1_3.rst`, `runs/timing_eco_1_3.rst` and
-`runs/timing_eco_125_1_3.rst`, the power of both grades in
-`runs/power_1_3.rst`, the ECO's spares and masks in `runs/eco_metal.rst`,
-the layout in `runs/route_1_3.png` and the clock tree in
-`runs/clock_tree_1_3.png`.
+The first synthesis, with the default ABC mapping, gave 25,609 logic cells
+(buffers and ties aside) at NUM_UNITS = 8. The delay mapping that the block
+is built with gives 30,649 (`runs/place_delay_mapping.rst`), and 30,792
+with the clock gates of release 1.1.
+
+Release 1.1 took the workload power down by a third at the same targets
+(`runs/power_base.rst`, `runs/power_eco.rst`). Release 1.2 adds spare
+cells to the base and makes the hop hold on them in metal alone: the ECO
+revision keeps every cell of the base, fill included, in its place
+(`runs/spares_base.rst`, `runs/eco_metal.rst`, spares in
+`runs/spares_base.png` and, used ones in red, `runs/spares_eco.png`). The
+spare flip-flops cost 1.1 mW (`runs/power_1_2.rst`). Worst paths and the
+loop path of both revisions are in `runs/timing_base_1_2.rst` and
+`runs/timing_eco_1_2.rst`, the layout in `runs/route_spares.png` and the
+clock tree in `runs/clock_tree_spares.png`.
+
+## Release 1.3 status
+
+Release 1.3 (a 125 MHz speed grade of both revisions, each on one layout
+signed off at 8.510 ns and 8.000 ns) is not released. Main holds its RTL,
+constraints, flow and sign-off configurations, but no clean-checkout run
+has yet passed every check, so release 1.2 (commit d83b4b1) stays the
+signed-off product. The runs so far (`runs/signoff_release_clean.rst`,
+`runs/runs.csv`):
+
+| run | commit | what passed | what failed |
+|---|---|---|---|
+| `t2`, `p4` (trials in the working build) | dfccc2a RTL, hold fix of 49dc4e4 | sign-off of the base at both periods but the record: setup +0.405 ns at 8.0 ns (+0.915 ns at 8.51), hold +0.090 ns, recovery +0.460 ns, worst path into the loop +0.405 ns, power 46.2 mW at 125 MHz; clock skew 0.492 ns; ECO timing and electrical +0.403 ns at 8.0 ns, frozen, equiv, crossings, antenna, routing | the four-state reset check: Icarus cannot compile that RTL |
+| `signoff_release_clean_1_3_a` | 06a5f2c | base flow | stopped at the four-state reset check (Icarus), see above |
+| `signoff_release_clean_1_3_b` | d1d978f (RTL 23f3610) | base flow, scan shift, reset check, RTL and netlist unchanged | clock skew 0.774 ns at the slow corner (own check, limit 0.6 ns); sign-off's clocks check (two spare clock pins at 151.9 ps of slew, typical, limit 150); the ECO stage (a net left over the fanout limit) |
+
+The path classes that failed at 8.0 ns on the 1.2 layouts all pass in the
+trial layouts (`runs/timing_classes_1_3.rst`), so the RTL changes do what
+they were made for (`runs/rtl_1_3.rst`). What remains is layout closure of
+the Icarus-compatible RTL: the clock tree's skew and two spare pins' slew
+in the base, and the ECO's fanout repair, which commit 5f452de changes
+for the next run.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What remains open or weak:
+Nothing stands in `signoff/pending` for release 1.2. What remains open or
+weak:
 
-- The starting utilization is 54.1% against the requirements' 53% (own
-  floorplan check, 52 to 54%). The outline was fixed at 53% at the 1.0
-  freeze, and the issue of release 1.3 keeps it, while the 125 MHz changes
-  add 6.3% of logic cells. `scripts/check_floorplan.py` prints this as a listed
+- Release 1.3 is not closed (above). Its clean run's base has 0.774 ns of
+  clock skew at the slow corner against 0.6 ns: the event reporter's and
+  readout's registers arrive at up to 2.663 ns and some spare flip-flops of
+  the reserve at 1.850 ns. The tree builder's own estimate already showed
+  1.40 ns of skew there, against 0.91 ns in trial `t2`, whose final skew was
+  0.492 ns. The cause in the tree was not found this session.
+- In release 1.3's RTL the starting utilization is 54.1% against the
+  requirements' 53% (own floorplan check, 52 to 54%). The outline was fixed
+  at 53% at the 1.0 freeze and release 1.3 keeps it, while its changes add
+  6.3% of logic cells. `scripts/check_floorplan.py` prints this as a listed
   miss up to 54.5% and fails above it.
 - The reporter's precedence matrix costs 968 cells and 56 flops. A variant
   that precomputes the grant (146 cells, 19 flops) was judged at global
@@ -89,8 +127,8 @@ Nothing stands in `signoff/pending`. What remains open or weak:
   `t3`). With it the starting utilization would have been lower.
 - Mutants: two survivors without a reset stay listed as in 1.1 (the first
   stage of the ring reset's synchronizer into `clk`, and
-  `u_readout.reading_q`). The new arbiter has two more that the locked
-  bench does not catch; `tests/event_reporter` catches both in CI
+  `u_readout.reading_q`). The new arbiter of 1.3 has two more that the
+  locked bench does not catch; `tests/event_reporter` catches both in CI
   (`runs/mutants.rst`).
 - The loop's register-to-register slack is read from the flow's report on
   the same extraction. Sign-off keeps only the worst path into each
@@ -98,13 +136,20 @@ Nothing stands in `signoff/pending`. What remains open or weak:
 - The ECO uses 21 flops against the requirements' estimate of about ten.
 - The metal-only ECO changes nine masks (Metal1 to Metal5, Via1 to Via4).
   Keeping Metal5 by routing the ECO below it was not tried.
-- The ECO's binding takes the nearest free spare for each cell on its own.
-  Inputs that land more than 200 um from a weak driver move behind a free
-  spare buffer where one is within 200 um of the driver; the others stay
-  on their long wires, and sign-off's slew check passes on them.
-- The hold fix stage sizes up three clock leaves at 8.0 ns; a pin still
-  over 0.24 ns of slow-corner slew would get a leaf buffer that adds to
-  its insertion delay, and skew has 0.1 ns of room.
+- The ECO's binding takes the nearest free spare for each cell on its own,
+  so the hop counter's flops lie up to about 400 um apart. From 1.3 an
+  input that lands more than 200 um from a weak driver moves behind a free
+  spare buffer where one is within 200 um of that driver; the others stay
+  on their long wires.
+- Recovery at the slow corner fell from +0.587 ns in the base of 1.1 to
+  +0.313 ns in 1.2, with the spare flops on the reset nets. Release 1.3's
+  regional reset synchronizers bring it to +0.460 ns at 8.0 ns (trial
+  `t2`).
+- The 600 leaves below the clock gates use `sg13g2_buf_4`, with no saving
+  visible in the totals (`runs/power_1_2.rst`).
+- The hand-off views of release 1.0 carry no antenna data, and the base's
+  Liberty arcs include the SDC's driving cells and port loads (integration
+  notes). Releases 1.1 and 1.2 write both correctly.
 
 ## Layout of the repository
 
@@ -157,6 +202,5 @@ flow took 22 minutes from a clean checkout, and its sign-off and the ECO
 revision's layout and sign-off, run side by side, 37 minutes more. For
 release 1.1 the two sign-offs took 28 minutes each, side by side, on
 layouts already built. For release 1.2 the whole `make signoff` from a
-clean checkout took 96 minutes, and for release 1.3, with four sign-offs,
-{runtime} minutes (`runs/signoff_release_clean.rst`).
+clean checkout took 96 minutes (`runs/signoff_release_clean.rst`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
