@@ -47,6 +47,16 @@ moves base loads behind a fanout buffer when a full net stays over the
 limit (commit 5f452de). Neither change, nor the skew, has been through a
 clean run.
 
+The ECO stage of 5f452de was then run on a copy of this run's base (trial
+``p6eco``): it completes, with one base load following the spare loads
+behind a fanout buffer, and sign-off's frozen, equiv, antenna and slack
+checks pass under ``fmtrig_125_eco``, but ``electrical`` fails on 17 pins
+of one net at 3.257 ns of slew at the slow corner (``_35698_/A`` and a
+spare input of the ring group on the same net), besides the two spare
+clock pins of the base. The long-wire rule of the ECO stage, which judges
+an input by its distance from the driver, did not catch that net. Judging
+each rewired net by its estimated slew is the next step.
+
 Release 1.2
 -----------
 

@@ -93,16 +93,20 @@ signed-off product. The runs so far (`runs/signoff_release_clean.rst`,
 
 | run | commit | what passed | what failed |
 |---|---|---|---|
-| `t2`, `p4` (trials in the working build) | dfccc2a RTL, hold fix of 49dc4e4 | sign-off of the base at both periods but the record: setup +0.405 ns at 8.0 ns (+0.915 ns at 8.51), hold +0.090 ns, recovery +0.460 ns, worst path into the loop +0.405 ns, power 46.2 mW at 125 MHz; clock skew 0.492 ns; ECO timing and electrical +0.403 ns at 8.0 ns, frozen, equiv, crossings, antenna, routing | the four-state reset check: Icarus cannot compile that RTL |
+| `t2` (trial in the working build) | dfccc2a RTL, hold fix of 7d59346 | full sign-off of the base under `fmtrig` and `fmtrig_125` but the record: setup +0.915 ns at 8.51 ns and +0.405 ns at 8.0 ns, hold +0.090 ns, recovery +0.460 ns at 8.0 ns, worst path into the loop +0.405 ns, power 43.6 and 46.2 mW | clock skew 0.635 ns (own check), from 15 clock leaf buffers of the hold fix; the four-state reset check (Icarus cannot compile that RTL) |
+| `p4`, `t2c` (trials) | dfccc2a RTL, hold fix of 49dc4e4, ECO of 06a5f2c | base clock skew 0.492 ns with three leaves sized up; ECO under `fmtrig_125_eco` and `fmtrig_eco`: slack and electrical (+0.403 and +0.913 ns), frozen, equiv, crossings, antenna, routing | not run in full; the reset check as above |
 | `signoff_release_clean_1_3_a` | 06a5f2c | base flow | stopped at the four-state reset check (Icarus), see above |
-| `signoff_release_clean_1_3_b` | d1d978f (RTL 23f3610) | base flow, scan shift, reset check, RTL and netlist unchanged | clock skew 0.774 ns at the slow corner (own check, limit 0.6 ns); sign-off's clocks check (two spare clock pins at 151.9 ps of slew, typical, limit 150); the ECO stage (a net left over the fanout limit) |
+| `signoff_release_clean_1_3_b` | d1d978f (RTL 23f3610) | base flow, scan shift, reset check, RTL and netlist unchanged, every path class at 8.0 ns (worst +0.263 ns) | clock skew 0.774 ns at the slow corner (own check, limit 0.6 ns); sign-off's clocks check (two spare clock pins at 151.9 ps of slew, typical, limit 150); the ECO stage (a net left over the fanout limit) |
+| `p6eco` (trial) | 5f452de, on the base of the run above | the ECO stage; frozen, equiv, antenna and slack under `fmtrig_125_eco` | sign-off's electrical check: one rewired net at 3.257 ns of slew, slow |
 
 The path classes that failed at 8.0 ns on the 1.2 layouts all pass in the
 trial layouts (`runs/timing_classes_1_3.rst`), so the RTL changes do what
 they were made for (`runs/rtl_1_3.rst`). What remains is layout closure of
 the Icarus-compatible RTL: the clock tree's skew and two spare pins' slew
-in the base, and the ECO's fanout repair, which commit 5f452de changes
-for the next run.
+in the base, and the ECO's repair of fanout and slew on the nets it
+rewires. Commit 5f452de lowers the hold fix stage's slew limit for the
+spare pins and repairs the ECO's fanout case; the skew and the ECO's slew
+repair are still open.
 
 ## Open items
 
