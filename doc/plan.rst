@@ -616,13 +616,14 @@ The reserve grid covers the standard-cell area. A grid point inside an
 SRAM or its halo moves to the nearest free edge of the halo, which puts
 clusters at the channel mouths, and a point with no register within
 100 um is dropped. Every register is then within about 100 um of a
-cluster. In all the base of release 1.3 has 772 spare logic cells and 149
-spare flip-flops (116 reserve clusters), 2.8% of its 32,724 logic cells,
-with 1,790 tie cells and 1,774 diodes.
+cluster. In all the base of the release 1.3 work (commit 23f3610) has 772
+spare logic cells and 149 spare flip-flops (116 reserve clusters), 2.8% of
+its 32,724 logic cells, with 1,790 tie cells and 1,774 diodes (run
+``signoff_release_clean_1_3_b``).
 
-The hop hold patch rebased on the RTL of release 1.3 maps to 123 spare
-cells (90 patch cells, 21 of them flops) against 113 in release 1.2, and
-the groups above still hold them. The ECO also takes spare buffers for its
+The hop hold patch rebased on that RTL maps to 123 spare cells (90 patch
+cells, 21 of them flops) against 113 in release 1.2, and the groups above
+still hold them. The ECO also takes spare buffers for its
 own wiring: an input that lands more than 200 um from a weak driver moves
 behind the free spare buffer nearest that driver.
 

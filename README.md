@@ -181,8 +181,9 @@ project's own scripts cover what `signoff` does not measure: scan shift
 through every chain, a four-state reset simulation, trigger latency, clock
 insertion and skew, TopMetal2 and the IR feed points, and
 `scripts/power_breakdown.py` splits sign-off's power by cell group and
-unit, and `scripts/changed_layers.py` lists the layers that the ECO
-changes. No `signoff` item is
+unit, `scripts/changed_layers.py` lists the layers that the ECO
+changes, and `scripts/path_classes.py` groups sign-off's timing endpoints
+by path class. No `signoff` item is
 on the pending list.
 
 ## Building and testing
