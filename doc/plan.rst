@@ -621,9 +621,10 @@ spare logic cells and 149 spare flip-flops (116 reserve clusters), 2.8% of
 its 32,724 logic cells, with 1,790 tie cells and 1,774 diodes (run
 ``signoff_release_clean_1_3_b``).
 
-The hop hold patch rebased on that RTL maps to 123 spare cells (90 patch
-cells, 21 of them flops) against 113 in release 1.2, and the groups above
-still hold them. The ECO also takes spare buffers for its
+The hop hold patch rebased on that RTL maps to 153 spare cells (108 patch
+cells and 21 flops) in run ``signoff_release_clean_1_3_b``, against 113 in
+release 1.2 (123 in trial ``t2c`` on the RTL of dfccc2a), and the groups
+above still hold them. The ECO also takes spare buffers for its
 own wiring: an input that lands more than 200 um from a weak driver moves
 behind the free spare buffer nearest that driver.
 

@@ -17,7 +17,11 @@ sign-offs ran and the base RTL was frozen again at 23f3610.
 
 Run ``signoff_release_clean_1_3_b`` (commit d1d978f, base RTL 23f3610)
 started at 06:56 in an empty build folder and stayed on its commit. Its
-base flow took 52 minutes. Its results:
+base flow took 52 minutes, and the whole run stopped after 82 minutes at
+the ECO stage. Both base sign-offs ended SIGNOFF FAIL with 28 checks
+passed and ``clocks`` failed: setup +0.773 ns at 8.51 ns and +0.263 ns at
+8.0 ns, hold +0.094 ns, power 43.72 and 46.34 mW, bench 117.51 and
+125 MS/s with 16 cycles of latency. Its results:
 
 ==================================  =============================================
 step                                base
