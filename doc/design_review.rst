@@ -361,5 +361,7 @@ and the 1.2 timing records. Five faults were found.
      - The 1.2 tree stays unless a path only the tree can fix is found.
        The fixes rest on sign-off's timing at 8.0 ns on the 1.2 layouts of
        both revisions.
-     - ``runs/timing_classes_1_3.rst`` (measurement on the 1.2 layouts),
-       clock tree check of both revisions
+     - ``runs/timing_classes_1_3.rst`` (measurement on the 1.2 layouts);
+       the clock tree check passed in trial ``p4`` (0.492 ns) and failed in
+       the clean run ``signoff_release_clean_1_3_b`` (0.774 ns), which
+       stays open
