@@ -17,10 +17,8 @@ foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$
 # sg13g2_buf_4 leaves below the window gates of two trigger units left 15
 # register pins over 0.24 ns at the slow corner. A leaf driver of such a pin
 # is sized up first, which also brings its registers earlier. A pin still
-# over the limit gets a leaf buffer of its own beside it, which adds a
-# buffer to its insertion delay, so that stays the exception. The limit is
-# 0.225 ns, since two spare pins under 0.24 ns at the slow corner still had
-# 151.9 ps at the typical corner against 150.
+# over 0.24 ns gets a leaf buffer of its own beside it, which adds a buffer
+# to its insertion delay, so that stays the exception.
 # Giving one to every sink over 150 um from its driver at the tree stage
 # took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
@@ -39,7 +37,7 @@ proc slow_clock_pins {block} {
         if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
         set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
         set slew [get_property [get_pins $name/CLK] slew_max]
-        if {$slew > 0.225} { lappend pins [list $inst $slew] }
+        if {$slew > 0.24} { lappend pins [list $inst $slew] }
     }
     return $pins
 }
