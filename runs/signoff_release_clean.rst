@@ -46,10 +46,13 @@ already showed 1.40 ns of skew, against 0.91 ns for the layout of trial
 0.492 ns. The tree builder's ``-balance_levels`` is obsolete in this
 OpenROAD and changed nothing in a rerun of the tree stage on the run's
 placement. The two spare pins were under the hold fix stage's 0.24 ns
-limit at the slow corner, which is now 0.225 ns, and the ECO stage now
-moves base loads behind a fanout buffer when a full net stays over the
-limit (commit 5f452de). Neither change, nor the skew, has been through a
-clean run.
+limit at the slow corner. A limit of 0.225 ns did not reach them either
+(trial ``p8``, the hold fix rerun on this run's post-route database:
+sign-off's clocks check still 151.9 ps on ``spare_reserve_22_q_0``), so
+the limit went back to 0.24 ns and the stage should judge clock pins at
+the typical corner, as sign-off does. The ECO stage now moves base loads
+behind a fanout buffer when a full net stays over the limit (commit
+5f452de); that change has not been through a clean run.
 
 The ECO stage of 5f452de was then run on a copy of this run's base (trial
 ``p6eco``): it completes, with one base load following the spare loads

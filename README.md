@@ -104,9 +104,11 @@ trial layouts (`runs/timing_classes_1_3.rst`), so the RTL changes do what
 they were made for (`runs/rtl_1_3.rst`). What remains is layout closure of
 the Icarus-compatible RTL: the clock tree's skew and two spare pins' slew
 in the base, and the ECO's repair of fanout and slew on the nets it
-rewires. Commit 5f452de lowers the hold fix stage's slew limit for the
-spare pins and repairs the ECO's fanout case; the skew and the ECO's slew
-repair are still open.
+rewires. Commit 5f452de repairs the ECO's fanout case. The skew, the two
+spare pins' slew at the typical corner and the ECO's slew repair are still
+open: a lower slow-corner limit in the hold fix did not reach the spare pin
+(trial `p8`), and the ECO ran out of free spare buffers near the weak
+drivers (trial `p6eco`).
 
 ## Open items
 
