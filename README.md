@@ -108,7 +108,7 @@ rewires. Commit 5f452de repairs the ECO's fanout case. The skew, the two
 spare pins' slew at the typical corner and the ECO's slew repair are still
 open: a lower slow-corner limit in the hold fix did not reach the spare pin
 (trial `p8`), and the ECO ran out of free spare buffers near the weak
-drivers (trial `p6eco`).
+drivers (trials `p6eco` and `p6eco_2`).
 
 ## Open items
 
