@@ -45,7 +45,11 @@ already showed 1.40 ns of skew, against 0.91 ns for the layout of trial
 ``t2`` (base RTL dfccc2a, the same function), whose final skew was
 0.492 ns. The tree builder's ``-balance_levels`` is obsolete in this
 OpenROAD and changed nothing in a rerun of the tree stage on the run's
-placement. The two spare pins were under the hold fix stage's 0.24 ns
+placement. The run's clock tree picture (``runs/clock_tree_1_3_b.png``,
+layout in ``runs/route_1_3_b.png``) shows the likely cause: one level of
+the tree branches in the north channel and sends some 25 long wires south
+across the SRAM field to the event reporter and readout registers in the
+south channel, which then arrive last. The two spare pins were under the hold fix stage's 0.24 ns
 limit at the slow corner. A limit of 0.225 ns did not reach them either
 (trial ``p8``, the hold fix rerun on this run's post-route database:
 sign-off's clocks check still 151.9 ps on ``spare_reserve_22_q_0``), so
