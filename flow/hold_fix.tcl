@@ -1,3 +1,5 @@
+# The typical corner is loaded as well, for sign-off's clock slew limit
+set corners {slow typ fast}
 source flow/platform.tcl
 read_db $::env(OUT)/5_3_post_route.odb
 set ::clock_tree_built 1
@@ -18,7 +20,10 @@ foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$
 # register pins over 0.24 ns at the slow corner. A leaf driver of such a pin
 # is sized up first, which also brings its registers earlier. A pin still
 # over 0.24 ns gets a leaf buffer of its own beside it, which adds a buffer
-# to its insertion delay, so that stays the exception.
+# to its insertion delay, so that stays the exception. Sign-off holds clock
+# pins to 150 ps at the typical corner, where a spare pin at 0.19 ns at the
+# slow corner still had 151.9 ps, so a pin over 140 ps at typical is treated
+# the same way.
 # Giving one to every sink over 150 um from its driver at the tree stage
 # took 116 buffers and stopped the post-route repair (RSZ-0074).
 remove_fillers
@@ -36,8 +41,18 @@ proc slow_clock_pins {block} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
         set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
-        set slew [get_property [get_pins $name/CLK] slew_max]
-        if {$slew > 0.24} { lappend pins [list $inst $slew] }
+        set pin [get_pins $name/CLK]
+        set slew [get_property $pin slew_max]
+        if {$slew > 0.24} {
+            lappend pins [list $inst $slew]
+            continue
+        }
+        if {$slew < 0.14} continue
+        sta::redirect_string_begin
+        report_slews -corner typ -digits 3 $pin
+        set typical [sta::redirect_string_end]
+        set typical_slew [lindex [lsort -real [regexp -all -inline {\d+\.\d+} $typical]] end]
+        if {$typical_slew ne "" && $typical_slew > 0.14} { lappend pins [list $inst $slew] }
     }
     return $pins
 }
