@@ -42,3 +42,4 @@ signoff_release_clean_1_3_b,2026-12-26,d1d978f,6_final,0.263,0.000,,0,,,clean ch
 p6eco,2026-12-26,5f452de,6_final,,,,0,,,ECO stage of 5f452de on the base of signoff_release_clean_1_3_b: one base load follows to the fanout buffer; 181 spares used with 3 spare buffers for fanout and 4 for long wires; signoff of fmtrig_125_eco --only timing frozen equiv antenna: frozen equiv antenna slack pass; electrical fails (17 pins of one net at 3.257 ns slew, slow); clocks fails (the base's two spare pins)
 p6eco_2,2026-12-26,5f452de,6_final,,,,0,,,p6eco with a trial long-wire rule at 100 um and nets ordered by added wire (not committed): 3 buffers for long wires, then no free spare buffer within 200 um of 28 weak drivers including the failing net _06431_; the base needs more spare buffers
 p8,2026-12-26,5f452de,6_final,,,,0,,,hold fix of 5f452de (0.225 ns slow-corner limit) on the post-route database of signoff_release_clean_1_3_b: 5 leaves resized and 6 leaf buffers; skew still 0.774 ns; signoff clocks still 151.9 ps at typical on spare_reserve_22_q_0; the limit went back to 0.24 ns
+p8b,2026-12-26,c191b86,6_final,0.263,0.000,0.094,0,,,hold fix judging clock pins at typical as well (140 ps) on the post-route database of signoff_release_clean_1_3_b: 4 leaves resized and 8 leaf buffers including spare_reserve_22_q_0; signoff --only clocks slack electrical under fmtrig_125 all pass; clk skew still 0.775 ns (own check fails)

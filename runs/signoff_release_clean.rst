@@ -53,8 +53,12 @@ south channel, which then arrive last. The two spare pins were under the hold fi
 limit at the slow corner. A limit of 0.225 ns did not reach them either
 (trial ``p8``, the hold fix rerun on this run's post-route database:
 sign-off's clocks check still 151.9 ps on ``spare_reserve_22_q_0``), so
-the limit went back to 0.24 ns and the stage should judge clock pins at
-the typical corner, as sign-off does. The ECO stage now moves base loads
+the limit went back to 0.24 ns. Commit c191b86 has the stage also judge clock
+pins at the typical corner (over 140 ps), as sign-off does; rerun on this
+run's post-route database (trial ``p8b``), it gave spare_reserve_22_q_0
+a leaf buffer, and sign-off's clocks, slack and electrical checks passed
+under ``fmtrig_125`` (setup +0.263 ns, hold +0.094 ns). The skew stayed
+at 0.775 ns. The ECO stage now moves base loads
 behind a fanout buffer when a full net stays over the limit (commit
 5f452de); that change has not been through a clean run.
 

@@ -104,11 +104,12 @@ trial layouts (`runs/timing_classes_1_3.rst`), so the RTL changes do what
 they were made for (`runs/rtl_1_3.rst`). What remains is layout closure of
 the Icarus-compatible RTL: the clock tree's skew and two spare pins' slew
 in the base, and the ECO's repair of fanout and slew on the nets it
-rewires. Commit 5f452de repairs the ECO's fanout case. The skew, the two
-spare pins' slew at the typical corner and the ECO's slew repair are still
-open: a lower slow-corner limit in the hold fix did not reach the spare pin
-(trial `p8`), and the ECO ran out of free spare buffers near the weak
-drivers (trials `p6eco` and `p6eco_2`).
+rewires. Commit 5f452de repairs the ECO's fanout case, and commit c191b86
+has the hold fix judge clock pins at the typical corner as sign-off does:
+on the clean run's post-route database (trial `p8b`) sign-off's clocks,
+slack and electrical checks then pass at 8.0 ns. The skew and the ECO's
+slew repair are still open: the ECO ran out of free spare buffers near the
+weak drivers (trials `p6eco` and `p6eco_2`).
 
 ## Open items
 
