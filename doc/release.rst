@@ -45,9 +45,10 @@ the release that will take them:
   the event reporter; both directions of each CORDIC stage's second
   micro-rotation. The base RTL is frozen at commit 23f3610, and the hop
   hold patch is rebased on it.
-* The hold fix stage sizes up the clock leaves of register pins with slow
-  clock slew before it gives a pin a leaf buffer, and holds the registers
-  behind a new leaf buffer to a wider margin.
+* The hold fix stage judges register clock pins at the slow and typical
+  corners, sizes up the clock leaves of slow pins before it gives a pin a
+  leaf buffer, and holds the registers behind a new leaf buffer to a wider
+  margin.
 * The metal-only ECO proves a changed cone's function before it patches
   one whose support differs from the base, moves a spare input far from a
   weak driver behind a free spare buffer, and moves base loads behind a
