@@ -43,3 +43,4 @@ p6eco,2026-12-26,5f452de,6_final,,,,0,,,ECO stage of 5f452de on the base of sign
 p6eco_2,2026-12-26,5f452de,6_final,,,,0,,,p6eco with a trial long-wire rule at 100 um and nets ordered by added wire (not committed): 3 buffers for long wires, then no free spare buffer within 200 um of 28 weak drivers including the failing net _06431_; the base needs more spare buffers
 p8,2026-12-26,5f452de,6_final,,,,0,,,hold fix of 5f452de (0.225 ns slow-corner limit) on the post-route database of signoff_release_clean_1_3_b: 5 leaves resized and 6 leaf buffers; skew still 0.774 ns; signoff clocks still 151.9 ps at typical on spare_reserve_22_q_0; the limit went back to 0.24 ns
 p8b,2026-12-26,c191b86,6_final,0.263,0.000,0.094,0,,,hold fix judging clock pins at typical as well (140 ps) on the post-route database of signoff_release_clean_1_3_b: 4 leaves resized and 8 leaf buffers including spare_reserve_22_q_0; signoff --only clocks slack electrical under fmtrig_125 all pass; clk skew still 0.775 ns (own check fails)
+p9,2026-12-26,16dd386,4_1_cts,,,,,,,tree stage rerun on the placement of signoff_release_clean_1_3_b with a buffer every 150 um instead of 300 (not committed): tree-stage skew estimate 1.37 ns against 1.40 (latency 2.40 to 3.78 ns); no help for the south channel's late registers
