@@ -5,9 +5,14 @@ set slow_lib $::env(STDCELL_SLOW_LIB)
 set sram_lib $::env(SRAM_SLOW_LIB)
 
 # READ
+# SYNTH_KEEP_HIERARCHY=1 keeps the RTL modules through mapping, for the area
+# by unit (scripts/unit_area.py). Its netlist is a measurement only and never
+# goes to the floorplan.
 read_liberty -lib $slow_lib
 read_liberty -lib $sram_lib
-read_slang -j 8 --top fmtrig {*}$::env(RTL_FILES)
+set flatten [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ? {} : {-flatten}}]
+set keep_hierarchy [expr {$flatten eq {} ? {--keep-hierarchy} : {}}]
+read_slang -j 8 --top fmtrig {*}$keep_hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top fmtrig
 yosys proc
 
@@ -18,7 +23,7 @@ select -set register_nets {t:$*dff*} {t:$*dlatch*} %u {%co:+[Q]} w:* %i
 yosys rename -hide w:* @register_nets %d
 
 # GENERIC SYNTHESIS
-synth -top fmtrig -flatten -run :fine
+synth -top fmtrig {*}$flatten -run :fine
 # The generic ABC pass inside synth rewrites the Kogge-Stone adders for area,
 # which cost the tracking loop about 1 ns, so mapping is left to the one ABC
 # run below.
@@ -45,10 +50,49 @@ puts $fh "set_driving_cell sg13g2_buf_4"
 puts $fh "set_load 6.0"
 close $fh
 set period_ps [expr {round($::env(SAMPLE_PERIOD_NS) * 1000)}]
-# Delay-driven mapping without dc2, which would rebalance the adders for area
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dretime;&get,-n;&dch,-f;&nf,-D,$period_ps;&put;buffer;upsize,-D,$period_ps;dnsize,-D,$period_ps;stime,-p"
-abc -liberty $slow_lib -constr $constr_file -D $period_ps -script $abc_script {*}$dont_use_args \
-    -dont_use sg13g2_antennanp -dont_use sg13g2_dlygate* -dont_use sg13g2_ebufn* -dont_use sg13g2_einvn*
+set abc_dont_use [list {*}$dont_use_args \
+    -dont_use sg13g2_antennanp -dont_use sg13g2_dlygate* -dont_use sg13g2_ebufn* -dont_use sg13g2_einvn*]
+
+# AREA MAPPING
+# flow/delay_endpoints.txt lists the endpoints (registers, macros, ports) that
+# were within about 1.25 ns of the worst setup slack at 8.0 ns in a placed
+# database. Logic outside their input cones has slack to spare and is mapped
+# for area, with dc2 and ABC's area-oriented mapping. The delay mapping below
+# takes the rest: the adders and compares near critical.
+set endpoints_file flow/delay_endpoints.txt
+if {$flatten ne {}} {
+    set fh [open $endpoints_file]
+    set selection [open $out/delay_endpoints.sel w]
+    set endpoint_count 0
+    while {[gets $fh line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+        puts $selection $line
+        incr endpoint_count
+    }
+    close $fh
+    close $selection
+    select -read $out/delay_endpoints.sel
+    select -set delay_endpoints %
+    select -clear
+    # Stops here unless every listed endpoint is in the design
+    select -assert-count $endpoint_count @delay_endpoints
+    # From the registers' data inputs, the macros' inputs and the ports back
+    # through combinational cells to the registers, macros and ports before
+    select -set delay_cone @delay_endpoints {%ci:+[D,A_ADDR,A_DIN,A_BM,A_MEN,A_WEN,A_REN]} \
+        @delay_endpoints w:* %i %u %cie*
+    select -set area_logic {t:$_*} @delay_cone %d
+    tee -q -o $out/reports/synth_area_logic.rpt stat @area_logic
+    tee -q -o $out/reports/synth_delay_logic.rpt stat {t:$_*} @area_logic %d
+    set area_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-R,1000;&put;stime,-p"
+    abc -liberty $slow_lib -constr $constr_file -script $area_script {*}$abc_dont_use @area_logic
+}
+
+# DELAY MAPPING
+# Without dc2, which would rebalance the adders for area, and without ABC's
+# buffering and sizing: placement repair buffers and sizes with the wires
+# known, and ABC's buffers were counted at the floorplan and then reworked.
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dretime;&get,-n;&dch,-f;&nf,-D,$period_ps;&put;stime,-p"
+abc -liberty $slow_lib -constr $constr_file -D $period_ps -script $abc_script {*}$abc_dont_use
 
 # CLEAN UP
 setundef -zero
@@ -60,5 +104,8 @@ check -assert
 # REPORTS
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
 tee -q -o $out/reports/synth_stat.rpt stat -liberty $slow_lib -liberty $sram_lib
+if {$flatten eq {}} {
+    tee -q -o $out/reports/synth_units.json stat -json -liberty $slow_lib -liberty $sram_lib
+}
 tee -q -o $out/reports/synth_logic.rpt stat -liberty $slow_lib \
     t:* t:sg13g2_buf_* %d t:sg13g2_tie* %d t:RM_* %d
