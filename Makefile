@@ -41,7 +41,7 @@ run = mkdir -p $(OUT)/logs $(OUT)/reports && $(1) > $(OUT)/logs/$(2).log 2>&1 ||
 	{ tail -30 $(OUT)/logs/$(2).log; exit 1; }
 
 # SYNTHESIS
-$(OUT)/hash/synth: $(RTL) flow/synth.tcl flow/delay_endpoints.txt FORCE
+$(OUT)/hash/synth: $(RTL) flow/synth.tcl FORCE
 	@$(call update_hash,$(RTL))
 
 $(OUT)/synth.v: $(OUT)/hash/synth

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         incr sinks
-        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbp_1"} { set registers_only 0 }
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbpq_1"} { set registers_only 0 }
     }
     if {!$registers_only || $sinks == 0 || $sinks > $cluster_size} continue
     $inst swapMaster $leaf_master
@@ -264,7 +264,7 @@ proc leaf_parent_nets {root} {
             if {$below eq "NULL"} continue
             lappend queue $below
             foreach load [$below getITerms] {
-                if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+                if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
                     set drives_leaf 1
                     break
                 }
@@ -341,7 +341,7 @@ foreach entry $branches {
         if {[$iterm isOutputSignal]} continue
         if {[tree_output [$iterm getInst]] ne ""} {
             incr buffers
-        } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbp_1"} {
+        } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
             lappend registers $iterm
         }
     }

@@ -452,7 +452,7 @@ proc tree_leaves {root pin} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq $pin && [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] eq $pin && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
                 lappend sinks $inst
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set below [[$inst findITerm X] getNet]

@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
     if {![string match spare_* $name] || [string match *_tie $name] || [string match *_diode $name]} continue
     set master [[$inst getMaster] getName]
     set key $master
-    if {$master eq "sg13g2_sdfrbp_1"} {
+    if {$master eq "sg13g2_sdfrbpq_1"} {
         set key [list $master [clock_port [$inst findITerm CLK]] [reset_root $inst]]
     }
     dict lappend spares $key $inst

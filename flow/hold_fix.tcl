@@ -44,7 +44,7 @@ global_route -start_incremental
 proc slow_clock_pins {block} {
     set pins {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+        if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
         set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
         set pin [get_pins $name/CLK]
         set slew [get_property $pin slew_max]

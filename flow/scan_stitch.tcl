@@ -26,7 +26,7 @@ proc clock_port {iterm} {
 
 set flops_by_domain [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
     set domain [clock_port [$inst findITerm CLK]]
     if {![dict exists $flops_by_domain $domain]} {
         error "scan stitch: [$inst getName] is clocked from '$domain', not clk or ring_clk"

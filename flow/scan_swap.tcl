@@ -4,16 +4,16 @@ read_verilog $::env(OUT)/synth.v
 link_design fmtrig
 
 # SWAP FLOPS FOR SCAN FLOPS
-# sg13g2_sdfrbp_1 adds SCD and SCE to the pins of sg13g2_dfrbp_1, and odb's
+# sg13g2_sdfrbpq_1 adds SCD and SCE to the pins of sg13g2_dfrbpq_1, and odb's
 # swapMaster refuses masters whose pin lists differ, so each flop is rebuilt
 # under its own name with the same connections. SCD stays open until the
 # chains are stitched after global placement.
 set block [ord::get_db_block]
-set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_dfrbp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_dfrbpq_1"} continue
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {

@@ -59,7 +59,7 @@ proc synchronized_reset {net} {
 # and scan enable.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
     set domain [clock_port [$inst findITerm CLK]]
     set reset_net [[$inst findITerm RESET_B] getNet]
     set has_reset [expr {$reset_net ne "NULL" && [synchronized_reset $reset_net]}]
@@ -162,7 +162,7 @@ proc add_logic {name master_name x y} {
 proc add_flop {name domain with_reset x y} {
     global reset_reference
     global block db tie_low tie_high inventory group
-    set master [$db findMaster sg13g2_sdfrbp_1]
+    set master [$db findMaster sg13g2_sdfrbpq_1]
     set inst [odb::dbInst_create $block $master $name]
     place_near $inst $x $y
     [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
@@ -182,7 +182,7 @@ proc add_flop {name domain with_reset x y} {
     }
     tie_input $inst D $x [expr {$y + [um 3.78]}] $tie_low
     guard_input $inst D $x [expr {$y - [um 3.78]}]
-    dict incr inventory "$group sg13g2_sdfrbp_1 ($kind)"
+    dict incr inventory "$group sg13g2_sdfrbpq_1 ($kind)"
 }
 
 # Cells of a group are laid out on a square spiral around its anchor, one
@@ -382,7 +382,7 @@ set total_flops 0
 dict for {key count} $inventory {
     lassign $key group_name master_name
     puts $report [format "%-8s %-33s %5d" $group_name [lrange $key 1 end] $count]
-    if {[string match sg13g2_sdfrbp_1* $master_name]} { incr total_flops $count } else { incr total_logic $count }
+    if {[string match sg13g2_sdfrbpq_1* $master_name]} { incr total_flops $count } else { incr total_logic $count }
 }
 # DONT TOUCH
 # Spare logic, ties and tie nets are dont_touch, so no repair resizes,
@@ -403,7 +403,7 @@ foreach inst [$block getInsts] {
         incr ties
     } elseif {[string match *_diode $name]} {
         incr diodes
-    } elseif {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
         $inst setDoNotTouch 1
     }
 }

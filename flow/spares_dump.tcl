@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
             if {$pin eq "D" && ![string match *_tie_net [$net getName]]} { set used 1 }
         }
         puts $out [box_line [expr {$used ? "used" : "spare"}] $region $inst]
-    } elseif {$master eq "sg13g2_sdfrbp_1"} {
+    } elseif {$master eq "sg13g2_sdfrbpq_1"} {
         puts $out [box_line register $name $inst]
     }
 }

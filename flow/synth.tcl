@@ -36,9 +36,12 @@ splitnets
 yosys rename -wire -move-to-cell -suffix _reg {t:$_*DFF*} {t:$_*DLATCH*}
 
 # TECHNOLOGY MAPPING
-# All flops map to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 has the
-# same pins plus SCD and SCE, so the later swap is a plain master change.
-set dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+# All flops map to sg13g2_dfrbpq_1, whose scan twin sg13g2_sdfrbpq_1 has the
+# same pins plus SCD and SCE, so the later swap is a plain master change. No
+# register uses an inverted output, and the Q-only scan flop is 63.50 um2
+# against 68.95 for sg13g2_sdfrbp_1, with clock-to-output and setup within
+# 0.02 ns of it at the slow corner.
+set dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 dfflibmap -liberty $slow_lib {*}$dont_use_args
@@ -53,44 +56,13 @@ set period_ps [expr {round($::env(SAMPLE_PERIOD_NS) * 1000)}]
 set abc_dont_use [list {*}$dont_use_args \
     -dont_use sg13g2_antennanp -dont_use sg13g2_dlygate* -dont_use sg13g2_ebufn* -dont_use sg13g2_einvn*]
 
-# AREA MAPPING
-# flow/delay_endpoints.txt lists the endpoints (registers, macros, ports) that
-# were within about 1.25 ns of the worst setup slack at 8.0 ns in a placed
-# database. Logic outside their input cones has slack to spare and is mapped
-# for area, with dc2 and ABC's area-oriented mapping. The delay mapping below
-# takes the rest: the adders and compares near critical.
-set endpoints_file flow/delay_endpoints.txt
-if {$flatten ne {}} {
-    set fh [open $endpoints_file]
-    set selection [open $out/delay_endpoints.sel w]
-    set endpoint_count 0
-    while {[gets $fh line] >= 0} {
-        if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
-        puts $selection $line
-        incr endpoint_count
-    }
-    close $fh
-    close $selection
-    select -read $out/delay_endpoints.sel
-    select -set delay_endpoints %
-    select -clear
-    # Stops here unless every listed endpoint is in the design
-    select -assert-count $endpoint_count @delay_endpoints
-    # From the registers' data inputs, the macros' inputs and the ports back
-    # through combinational cells to the registers, macros and ports before
-    select -set delay_cone @delay_endpoints {%ci:+[D,A_ADDR,A_DIN,A_BM,A_MEN,A_WEN,A_REN]} \
-        @delay_endpoints w:* %i %u %cie*
-    select -set area_logic {t:$_*} @delay_cone %d
-    tee -q -o $out/reports/synth_area_logic.rpt stat @area_logic
-    tee -q -o $out/reports/synth_delay_logic.rpt stat {t:$_*} @area_logic %d
-    set area_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-R,1000;&put;stime,-p"
-    abc -liberty $slow_lib -constr $constr_file -script $area_script {*}$abc_dont_use @area_logic
-}
-
 # DELAY MAPPING
 # Without dc2, which would rebalance the adders for area, and without ABC's
 # buffering and sizing: placement repair buffers and sizes with the wires
 # known, and ABC's buffers were counted at the floorplan and then reworked.
+# Mapping the logic outside the input cones of the endpoints near critical
+# for area saved nothing (trials y2 and y3 in runs/area_1_4.rst): the area
+# that area mapping saves is in the adders near critical.
 set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dretime;&get,-n;&dch,-f;&nf,-D,$period_ps;&put;stime,-p"
 abc -liberty $slow_lib -constr $constr_file -D $period_ps -script $abc_script {*}$abc_dont_use
 

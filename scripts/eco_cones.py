@@ -10,12 +10,12 @@ import sys
 from collections import Counter, defaultdict
 
 STATE = re.compile(r"^(sg13g2_(s?dfr|dl[hl]|s?lgcp)|RM_)")
-FLOP = re.compile(r"^sg13g2_s?dfrbp_\d+$")
+FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 CLOCK_PINS = {"CLK", "A_CLK"}
-SCAN_FLOP = "sg13g2_sdfrbp_1"
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 # Pins of these families may be exchanged within a group of the same letter

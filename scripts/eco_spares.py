@@ -14,7 +14,7 @@ from eco_cones import read_functions  # noqa: E402
 
 SPARE_LOGIC = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_xor2_1", "sg13g2_xnor2_1",
                "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"]
-SPARE_FLOP = "sg13g2_sdfrbp_1"
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
 REGIONS = ["ring", "shadows", "loop", "units"]
 
 

@@ -19,11 +19,11 @@ import json
 import re
 import sys
 
-FLOP = "sg13g2_dfrbp_1"
-SCAN_FLOP_AREA = 68.9472
-FLOP_AREA = 52.6176
+FLOP = "sg13g2_dfrbpq_1"
+SCAN_FLOP_AREA = 63.504
+FLOP_AREA = 48.9888
 MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbp|dllrq|slgcp|lgcp)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbpq?|dllrq|slgcp|lgcp)")
 CLOCK_CELL = re.compile(r"sg13g2_(slgcp|lgcp)_1")
 
 

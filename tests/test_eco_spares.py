@@ -14,7 +14,7 @@ LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 SCRIPT = os.path.join(ROOT, "scripts", "eco_spares.py")
 
 # A recirculating load enable and an AND-OR term, as the cone script writes them
-PATCH = """flop u_hop_hold.hop_count_q sg13g2_sdfrbp_1 CLK=port:clk RESET_B=like:u_b.state_q Q=new:1
+PATCH = """flop u_hop_hold.hop_count_q sg13g2_sdfrbpq_1 CLK=port:clk RESET_B=like:u_b.state_q Q=new:1
 cell eco_1 sg13g2_mux2_1 A0=new:1 A1=net:_10_ S=net:_11_ X=new:2
 connect u_hop_hold.hop_count_q D new:2
 cell eco_2 sg13g2_a221oi_1 A1=net:_12_ A2=net:_13_ B1=net:_14_ B2=new:1 C1=net:_15_ Y=new:3
