@@ -224,7 +224,8 @@ proc add_group {prefix anchor_x anchor_y domain mix} {
 
 # HOP HOLD GROUPS
 # Half again the hop hold's need of each type, as its cones mapped onto the
-# spare types, by region. Buffers and delay cells are added for long ECO nets
+# spare types, by region (scripts/eco_spares.py on the release 1.4 netlists,
+# runs/spares_base.rst). Buffers and delay cells are added for long ECO nets
 # and hold. The ring group's flops carry the COMMIT transfer query's name, and
 # the shadow group's the shadow load query's, so that transfer bits on them
 # stay under the crossing's constraints.
@@ -240,7 +241,7 @@ set group ring
 set reset_reference [first_match {u_ring_regs.global_work_q*}]
 lassign [centroid {u_ring_regs.global_work_q* u_ring_regs.cfg_xfer_global_q*}] x y
 add_group spare_ring_cfg_xfer $x $y ring_clk {
-    flop_reset 8 flop 8 mux2_1 15 a21oi_1 14 inv_1 12 nand2_1 9 o21ai_1 9 nor2_1 8
+    flop_reset 8 flop 8 nand2_1 101 a21oi_1 35 inv_1 29 nor2_1 26 mux2_1 15 o21ai_1 12
     buf_4 2 buf_8 1 dlygate4sd3_1 2
 }
 
@@ -255,14 +256,14 @@ set group loop
 set reset_reference [first_match {u_track_loop.loop_hold_q}]
 lassign [centroid {u_track_loop.loop_hold_q}] x y
 add_group spare_loop $x $y clk {
-    flop_reset 9 inv_1 15 nor2_1 12 a21oi_1 11 o21ai_1 9 nand2_1 8 xnor2_1 5 xor2_1 2
+    flop_reset 9 nor2_1 12 inv_1 11 nand2_1 9 a21oi_1 8 o21ai_1 8 xnor2_1 2 xor2_1 2
     buf_4 2 buf_8 1 dlygate4sd3_1 3
 }
 
 set group units
 lassign [centroid {g_unit*.u_trig_unit.hop_seen_q*}] x y
 add_group spare_units $x $y clk {
-    nand2_1 15 a21oi_1 3 inv_1 2 nor2_1 2 buf_4 1
+    nand2_1 20 nor2_1 3 buf_4 1
 }
 
 # RESERVE
