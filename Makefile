@@ -258,10 +258,20 @@ check-floorplan: $(OUT)/reports/floorplan.json
 ci-flow: $(patsubst constraints/%.sdc,$(OUT)/reports/check_%.ok,$(MODE_SDC)) check-floorplan
 
 # The checker must reject a hand-made report with known faults.
+# It must also reject the release 1.3 layout's report for its starting
+# utilization alone (54.1%, over the 53.0% limit): tests/cases/floorplan_1_3
+# holds flow/report_floorplan.tcl's report of the 3_2_scan_stitch.odb of the
+# release 1.3 run, gzipped.
 check-floorplan-bad:
 	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/floorplan.json; then \
 		echo "check_floorplan.py accepted tests/cases/floorplan_bad"; exit 1; \
 	else echo "check_floorplan.py rejected tests/cases/floorplan_bad as expected"; fi
+	@mkdir -p $(OUT) && $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_1_3/floorplan.json.gz > $(OUT)/check_floorplan_1_3.log; \
+	status=$$?; cat $(OUT)/check_floorplan_1_3.log; \
+	if [ $$status = 0 ] || [ "$$(grep -c '^FAIL' $(OUT)/check_floorplan_1_3.log)" != 1 ] || \
+		! grep -q '^FAIL starting utilization 0.5410' $(OUT)/check_floorplan_1_3.log; then \
+		echo "check_floorplan.py did not reject tests/cases/floorplan_1_3 for its utilization alone"; exit 1; \
+	else echo "check_floorplan.py rejected tests/cases/floorplan_1_3 for its utilization as expected"; fi
 
 signoff-early: $(OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<

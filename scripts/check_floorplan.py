@@ -2,21 +2,16 @@
 """Hold the stitched placement's report (flow/report_floorplan.tcl) to the floorplan and scan targets."""
 
 import argparse
+import gzip
 import json
 import re
 import sys
 
-TARGET_UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
-
-# LISTED MISSES
-# The outline was fixed at the 1.0 freeze at 53% starting utilization.
-# Release 1.3 keeps that outline and adds 6.3% of logic cells for the 125 MHz
-# grade, so it starts at 54.1%. The miss is listed up to 54.5% and still
-# printed; anything above that fails.
-LISTED_UTILIZATION = 0.545
-LISTED_REASON = ("release 1.3 RTL in the outline fixed at the 1.0 freeze "
-                 "(README, open items)")
+# The outline was fixed at the 1.0 freeze for 53% starting utilization, and
+# the die area goal holds it, so the check has no lower bound: a smaller
+# netlist in the same outline is no fault. Above 53.0% fails (the release 1.3
+# netlist started at 54.1%).
+MAX_UTILIZATION = 0.530
 MACRO_COUNT = 12
 COLUMN_GAP = 30.0
 BACK_GAP = 10.0
@@ -37,7 +32,6 @@ TOLERANCE = 0.01
 class Checker:
     def __init__(self):
         self.failures = []
-        self.listed = []
         self.passed = 0
 
     def expect(self, condition, message):
@@ -58,11 +52,10 @@ def grown(box, margin):
 def check_outline(report, check):
     start = report["start"]
     utilization = (start["cell_area_um2"] + start["macro_area_um2"]) / start["core_area_um2"]
-    message = f"starting utilization {utilization:.3f}, target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE}"
-    if TARGET_UTILIZATION + UTILIZATION_TOLERANCE < utilization <= LISTED_UTILIZATION:
-        check.listed.append(f"{message}: {LISTED_REASON}")
-    else:
-        check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, message)
+    check.expect(utilization <= MAX_UTILIZATION,
+                 f"starting utilization {utilization:.4f}, at most {MAX_UTILIZATION}")
+    print(f"starting utilization {utilization:.4f} ({start['cell_area_um2']:.0f} um2 of cells, "
+          f"{start['macro_area_um2']:.0f} um2 of macros, {start['core_area_um2']:.0f} um2 of core)")
     x0, y0, x1, y1 = report["die"]
     width, height = x1 - x0, y1 - y0
     check.expect(abs(width / height - 2.0) < 0.001, f"die {width:.2f} x {height:.2f} um is not 2:1 east-west")
@@ -193,7 +186,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="floorplan.json from flow/report_floorplan.tcl")
     arguments = parser.parse_args()
-    with open(arguments.report) as handle:
+    opener = gzip.open if arguments.report.endswith(".gz") else open
+    with opener(arguments.report, "rt") as handle:
         report = json.load(handle)
 
     check = Checker()
@@ -202,10 +196,7 @@ def main():
 
     for failure in check.failures:
         print(f"FAIL {failure}")
-    for miss in check.listed:
-        print(f"LISTED MISS {miss}")
-    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed, "
-          f"{len(check.listed)} listed misses ({arguments.report})")
+    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed ({arguments.report})")
     return 1 if check.failures else 0
 
 
