@@ -228,14 +228,18 @@ foreach clock [all_clocks] {
         puts "cts: [$buffer getName] at the [get_full_name $source] pin"
     }
 }
-set pin_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set trunk_net [[$pin_buffer findITerm X] getNet]
 
 # SRAM CLOCK TAPS
-# Each SRAM gets a buffer at its clock pin, fed from the tree net nearest that
-# pin among those that drive leaf buffers. The tap then sits at the same depth
-# as the leaf buffers around it, so the SRAM is clocked with the registers
-# at its pin edge.
+# An SRAM's read path (6.74 ns from its clock to its output at the slow
+# corner) ends at its bank's data registers, which the bank's clock gate
+# clocks three levels below the free tree's leaf net (the gate, a buffer and
+# a leaf buffer). Fed from the register tree net nearest the pin, as up to
+# release 1.3, the south banks' taps were clocked up to 0.64 ns after their
+# data registers at this stage of trial v2, and bank 5's read missed setup by
+# 0.07 ns. Each SRAM's clock now hangs on the same leaf net as its bank's
+# clock gate, through three buffers (two sg13g2_buf_4 at the gate, and the
+# sg13g2_buf_8 tap beside the pin), so that it follows its data registers
+# through the same levels and shares their path as far as the gate.
 proc is_clock_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -247,49 +251,17 @@ proc driver_of {net} {
     return ""
 }
 
-# Nets of the ungated tree below the pin buffer that drive a leaf buffer
-proc leaf_parent_nets {root} {
-    set found {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set drives_leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![is_clock_buffer $inst]} continue
-            # Dummy loads that balance the tree drive nothing
-            set below [[$inst findITerm X] getNet]
-            if {$below eq "NULL"} continue
-            lappend queue $below
-            foreach load [$below getITerms] {
-                if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
-                    set drives_leaf 1
-                    break
-                }
-            }
-        }
-        if {$drives_leaf} { lappend found $net }
-    }
-    return $found
-}
-
-set candidates {}
-foreach net [leaf_parent_nets $trunk_net] {
-    set driver [driver_of $net]
-    if {$driver eq "" || [llength [$net getITerms]] >= 8} continue
-    lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net $x $y]
-}
-puts "cts: [llength $candidates] nets can feed an SRAM tap"
-
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+set chain_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
     if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
         error "cts: no bank number in [$inst getName]"
     }
+    set gate [$block findInst "u_readout.g_bank\\\[$bank\\\].u_gate.u_cell"]
+    if {$gate eq "NULL"} { error "cts: no clock gate for bank $bank" }
+    set source [[$gate findITerm CLK] getNet]
+    if {$source eq "NULL"} { error "cts: the clock gate of bank $bank has no clock" }
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -300,38 +272,31 @@ foreach iterm $sram_clock_pins {
     } else {
         set y [expr {$y + $clearance}]
     }
+    lassign [$gate getLocation] gx gy
 
-    set best ""
-    set best_distance 0
-    foreach candidate $candidates {
-        lassign $candidate net cx cy
-        if {[llength [$net getITerms]] >= 8} continue
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+    # gate side: two buffers; pin side: the tap
+    set net $source
+    foreach {suffix master px py} [list a $chain_master $gx $gy b $chain_master $gx $gy "" $tap_master $x $y] {
+        set name [expr {$suffix eq "" ? "sram_clock_tap_$bank" : "sram_clock_tap_${bank}_$suffix"}]
+        set buffer [odb::dbInst_create $block $master $name]
+        set out_net [odb::dbNet_create $block [expr {$suffix eq "" ? "sram_clock_$bank" : "sram_clock_${bank}_$suffix"}]]
+        $out_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out_net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        set net $out_net
     }
-    if {$best eq ""} { error "cts: no tree net can feed the SRAM of bank $bank" }
-
-    set tap [odb::dbInst_create $block $buffer_master "sram_clock_tap_$bank"]
-    set tap_net [odb::dbNet_create $block "sram_clock_$bank"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $best
-    [$tap findITerm X] connect $tap_net
-    $iterm connect $tap_net
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    puts [format "cts: bank %d SRAM clock from %s, %.0f um away" $bank [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    $iterm connect $net
+    puts [format "cts: bank %d SRAM clock from %s (the bank gate's clock), gate %.0f um from the pin" \
+        $bank [$source getName] [expr {(abs($gx - $x) + abs($gy - $y)) / double($dbu)}]]
 }
 
 # EARLY REGISTERS
 # A register that the tree builder hung directly on a branch net, beside
 # buffers, is clocked one leaf level early: such registers were the earliest
 # of clk in run signoff_release_clean_1_3_b, 0.2 ns ahead of the registers
-# behind leaf buffers. Each gets a leaf buffer of its own, once the SRAM taps
-# have their nets, so that no tap takes such a net for a leaf's parent.
+# behind leaf buffers. Each gets a leaf buffer of its own.
 set early_registers 0
 foreach entry $branches {
     set net [[[lindex $entry 0] findITerm X] getNet]
