@@ -148,15 +148,29 @@ $(OUT)/5_3_post_route.odb: $(OUT)/hash/post_route
 	$(call run,$(OPENROAD) flow/post_route.tcl,5_3_post_route)
 	@grep -E "^post route:|^worst|^tns" $(OUT)/logs/5_3_post_route.log
 
+# CLOCK BALANCE
+# Branches of the tree that arrive early against the clock's latest sink get
+# buffers at their input, timed on the kit's extraction of the repaired
+# layout, and their nets are routed.
+$(OUT)/hash/clock_balance: $(OUT)/5_3_post_route.odb flow/extract.tcl flow/parasitics.tcl flow/clock_balance.tcl \
+		$(PLATFORM) FORCE
+	@$(call update_hash)
+
+$(OUT)/5_4_clock_balance.odb: $(OUT)/hash/clock_balance
+	$(call run,EXTRACT_ODB=$(OUT)/5_3_post_route.odb EXTRACT_SPEF=$(OUT)/5_3_post_route \
+		$(OPENROAD) flow/extract.tcl,5_4_extract)
+	$(call run,$(OPENROAD) flow/clock_balance.tcl,5_4_clock_balance)
+	@grep -E "^clock balance:" $(OUT)/logs/5_4_clock_balance.log
+
 # HOLD FIX
 # Endpoints left near the hold margin after the post-route repair get a delay
-# cell each, timed on the kit's extraction of the repaired layout.
-$(OUT)/hash/hold_fix: $(OUT)/5_3_post_route.odb flow/extract.tcl flow/parasitics.tcl flow/hold_fix.tcl $(PLATFORM) FORCE
+# cell each, timed on the kit's extraction of the balanced layout.
+$(OUT)/hash/hold_fix: $(OUT)/5_4_clock_balance.odb flow/extract.tcl flow/parasitics.tcl flow/hold_fix.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(OUT)/5_4_hold_fix.odb: $(OUT)/hash/hold_fix
-	$(call run,EXTRACT_ODB=$(OUT)/5_3_post_route.odb EXTRACT_SPEF=$(OUT)/5_3_post_route \
-		$(OPENROAD) flow/extract.tcl,5_4_extract)
+	$(call run,EXTRACT_ODB=$(OUT)/5_4_clock_balance.odb EXTRACT_SPEF=$(OUT)/5_4_clock_balance \
+		$(OPENROAD) flow/extract.tcl,5_4_extract_balanced)
 	$(call run,$(OPENROAD) flow/hold_fix.tcl,5_4_hold_fix)
 	@grep -E "^hold fix:" $(OUT)/logs/5_4_hold_fix.log
 
@@ -275,6 +289,28 @@ check-floorplan-bad:
 
 signoff-early: $(OUT)/3_2_scan_stitch.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
+
+# AREA BY UNIT
+# A synthesis of the same RTL with the hierarchy kept through mapping, and the
+# placed database's setup slack at 8.0 ns by cell, give the area and cell
+# count of each RTL unit with flops at their scan flop's area, and how much of
+# each unit's logic is within 1 ns of the worst slack (runs/area_1_4.rst).
+$(OUT)/hier/reports/synth_units.json: $(RTL) flow/synth.tcl
+	mkdir -p $(OUT)/hier/reports $(OUT)/logs
+	SYNTH_KEEP_HIERARCHY=1 OUT=$(OUT)/hier $(YOSYS) -c flow/synth.tcl > $(OUT)/logs/8_1_synth_units.log 2>&1 || \
+		{ tail -30 $(OUT)/logs/8_1_synth_units.log; exit 1; }
+
+$(OUT)/reports/unit_slack.txt: $(OUT)/3_3_detail_place.odb scripts/unit_slack.tcl
+	$(call run,UNIT_SLACK_DB=$< UNIT_SLACK_OUT=$@ $(OPENROAD) scripts/unit_slack.tcl,8_2_unit_slack)
+
+$(OUT)/reports/area_by_unit.rst: $(OUT)/hier/reports/synth_units.json $(OUT)/synth.v $(OUT)/reports/unit_slack.txt \
+		scripts/unit_area.py
+	$(PYTHON) scripts/unit_area.py --synth $(OUT)/hier/reports/synth_units.json \
+		--flat $(OUT)/reports/synth_stat.rpt --slack $(OUT)/reports/unit_slack.txt > $@
+
+.PHONY: area-by-unit
+area-by-unit: $(OUT)/reports/area_by_unit.rst
+	@cat $<
 
 # SIGN-OFF
 # Each layout is signed off in both speed grades, 117.5 MHz (NAME.toml) and

@@ -1,7 +1,7 @@
 # The typical corner is loaded as well, for sign-off's clock slew limit
 set corners {slow typ fast}
 source flow/platform.tcl
-read_db $::env(OUT)/5_3_post_route.odb
+read_db $::env(OUT)/5_4_clock_balance.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -9,7 +9,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set reports $::env(OUT)/reports
-foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_post_route_$corner.spef }
+foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_4_clock_balance_$corner.spef }
 
 # SLOW CLOCK PINS
 # The tree builder hung two spare flops of the reserve in the east strip,
@@ -125,24 +125,17 @@ foreach sink $far_sinks {
 # A register behind a new clock leaf buffer captures later by the buffer's
 # wires as well, which have no parasitics until they are routed. At 8.0 ns
 # the shift paths into 15 such unit shadows lost 0.05 ns after routing, so
-# those endpoints take a wider margin.
+# those endpoints take a wider margin. Hold is judged at the slow corner as
+# well as the fast one: an SRAM clock moved later by the clock balance stage
+# left that SRAM's data inputs 0.13 ns short of hold at the slow corner and
+# met at the fast one (trial w3).
 set hold_margin 0.09
 set buffered_margin 0.16
 set setup_floor 1.0
-report_checks -path_delay min -scenes fast -group_path_count 400 -endpoint_path_count 1 -sort_by_slack \
-    -slack_max $buffered_margin -format end -digits 3 > $reports/hold_fix_before.rpt
-set endpoints {}
-set report [open $reports/hold_fix_before.rpt]
-foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin slack]} {
-        set register [string map {\\ {}} [file dirname $pin]]
-        set margin [expr {$register in $buffered_sinks ? $buffered_margin : $hold_margin}]
-        if {$slack < $margin} { lappend endpoints [list $pin $slack] }
-    }
-}
-close $report
-puts "hold fix: [llength $endpoints] endpoints under $hold_margin ns at the fast corner"
-
+# An endpoint far under the margin needs more than one delay cell: a moved
+# SRAM clock left data inputs 0.27 ns short at the slow corner, and one
+# cell left them at +0.02 ns (trial w4). Endpoints still under the margin
+# after a pass, on the new cells' estimated wires, get another, three at most.
 # Brackets of the instance name are escaped, those of a bus pin are not
 proc quoted {name} {
     set split [string last / $name]
@@ -151,22 +144,40 @@ proc quoted {name} {
 
 set inserted 0
 set skipped {}
-foreach endpoint $endpoints {
-    lassign $endpoint name slack
-    if {[string first / $name] < 0} {
-        lappend skipped "$name hold $slack (port)"
-        continue
+for {set pass 1} {$pass <= 3} {incr pass} {
+    report_checks -path_delay min -scenes {slow fast} -group_path_count 400 -endpoint_path_count 1 -sort_by_slack \
+        -slack_max $buffered_margin -format end -digits 3 > $reports/hold_fix_before_$pass.rpt
+    set endpoints {}
+    set report [open $reports/hold_fix_before_$pass.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> pin slack]} {
+            set register [string map {\\ {}} [file dirname $pin]]
+            set margin [expr {$register in $buffered_sinks ? $buffered_margin : $hold_margin}]
+            if {$slack < $margin} { lappend endpoints [list $pin $slack] }
+        }
     }
-    set pin [get_pins [quoted $name]]
-    set setup [get_property $pin slack_max]
-    if {$setup < $setup_floor} {
-        lappend skipped "$name hold $slack setup $setup"
-        continue
+    close $report
+    puts "hold fix: pass $pass, [llength $endpoints] endpoints under $hold_margin ns at the slow or fast corner"
+    set count 0
+    foreach endpoint $endpoints {
+        lassign $endpoint name slack
+        if {[string first / $name] < 0} {
+            if {$pass == 1} { lappend skipped "$name hold $slack (port)" }
+            continue
+        }
+        set pin [get_pins [quoted $name]]
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_floor} {
+            if {$pass == 1} { lappend skipped "$name hold $slack setup $setup" }
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+            -buffer_name hold_fix_$inserted -net_name hold_fix_net_$inserted
+        puts [format "hold fix: %s hold %.3f setup %.3f" $name $slack $setup]
+        incr inserted
+        incr count
     }
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
-        -buffer_name hold_fix_$inserted -net_name hold_fix_net_$inserted
-    puts [format "hold fix: %s hold %.3f setup %.3f" $name $slack $setup]
-    incr inserted
+    if {$count == 0} break
 }
 foreach line $skipped { puts "hold fix: left alone: $line" }
 detailed_placement

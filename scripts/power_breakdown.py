@@ -23,7 +23,7 @@ OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 SRAM_CLOCK_PIN = "A_CLK"
 
 # NAME PATTERNS
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload\d|delaybuf_|sram_clock_tap_)|_pin_buffer\d*$")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload\d|delaybuf_|sram_clock_tap_|clock_balance_\d)|_pin_buffer\d*$")
 GENERATE_SCOPE = re.compile(r"^(g_\w+)\[\d+\]$")
 FLOW_NAMES = (
     ("synthesised logic (``_N_``)", re.compile(r"^_\d+_$")),
@@ -605,7 +605,8 @@ def breakdown(folder):
     by_name = {name for name in power if CLOCK_TREE_NAME.search(name)}
     netlist_only = sorted(set(tree) - by_name)
     name_only = sorted(by_name - set(tree))
-    out.append("The CTS name patterns are ``clkbuf_*``, ``clkload*``, ``delaybuf_*``, ``sram_clock_tap_*`` and "
+    out.append("The CTS name patterns are ``clkbuf_*``, ``clkload*``, ``delaybuf_*``, ``sram_clock_tap_*``, "
+               "``clock_balance_*`` (the clock balance stage) and "
                "``*_pin_buffer*``.")
     out.append("")
     named_leaf = {name for name in tree if name.startswith("clkbuf_leaf_")}
