@@ -190,7 +190,7 @@ def main():
         logic = p["logic_area"] + p["repair_area"]
         near = p["near_area"]
         rows.append([u, f"{s['cells']:,}", f"{s['flops']:,}", f"{s['scan_area']:,.0f}",
-                     f"{s['scan_area'] - s['flops'] * SCAN_FLOP_AREA:,.0f}", f"{s['buffers']:,}",
+                     f"{max(0.0, s['scan_area'] - s['flops'] * SCAN_FLOP_AREA):,.0f}", f"{s['buffers']:,}",
                      f"{p['logic_cells'] + p['repair_cells']:,}", f"{logic:,.0f}", f"{near:,.0f}",
                      f"{100 * near / logic:.0f}%" if logic else "-"])
         for key in ("cells", "flops", "scan_area", "buffers"):
