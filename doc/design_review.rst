@@ -370,3 +370,75 @@ and the 1.2 timing records. Five faults were found.
        ``runs/runs.csv`` (clock tree trials ``q1`` to ``q8b``); the clock
        tree check of the clean run ``signoff_release_clean_1_3_e``
        (0.583 ns at the slow corner)
+
+Release 1.4 area recovery
+-------------------------
+
+The plan for release 1.4 (both revisions brought back to at most 53.0%
+starting utilization in the outline drawn at the 1.0 freeze, at every
+target and margin of 1.3) was reviewed in the same way, against the
+requirements, the plan with its release 1.4 section, the released README,
+the run records, the synthesis, floorplan and spare scripts, the floorplan
+check and the sign-off configurations. Five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - AR-1
+     - The plan defined starting utilization as synthesized area before
+       the scan swap, but the floorplan reads the scan-swapped database
+       and counts every flop at its scan flop's area, so the goal would
+       look met with nothing changed, and a split by unit from Yosys
+       statistics understates the flop-heavy units. The 1.0 freeze
+       started at 53.1% by the floorplan's own figure.
+     - The figure is the floorplan's own (``floorplan_start.json``),
+       savings are counted at scan-flop areas, and the target of at most
+       53.0% is stated against 1.3's measured 54.1%.
+     - ``runs/area_1_4.rst`` (table by unit with flops at their scan
+       area, both releases); ``floorplan_start.json`` of the release run
+   * - AR-2
+     - With the listed band removed, a check of 53% plus or minus 1%
+       passes a 1.4 build at 53.9% and fails one below 52%, which the
+       candidates together could reach.
+     - ``scripts/check_floorplan.py`` fails above 53.0% and has no lower
+       bound, since the outline is fixed and held by the die area goal.
+     - ``make check-floorplan-bad`` in CI, which shows the check
+       rejecting the release 1.3 report for its 54.1% alone; the
+       floorplan check of the release run
+   * - AR-3
+     - Changes were to be judged at placement or global route beside
+       1.3's sign-off figures, though global route read about 0.5 ns
+       pessimistic at 8.0 ns and ranked the two reporters the wrong way
+       round in 1.3.
+     - Each change is compared with the frozen 1.3 base at the same
+       stage, and a change near a margin is settled by a routed build
+       and sign-off's timing under both grades.
+     - ``runs/area_1_4.rst`` (placement, tree and global route against
+       the stage databases of run ``signoff_release_clean_1_3_e``, which
+       the flow rebuilds exactly; routed trial with sign-off's timing
+       under both grades)
+   * - AR-4
+     - The plan listed the trigger units for area mapping, but their
+       window compare is within 1 ns of critical at 8.0 ns, and area
+       mapping cost the loop's adders about 1.9 ns in the 1.0 trial.
+     - Only logic that the measurement shows above about 1 ns of slack
+       was to be mapped for area. Mapped so (trial ``y2``: the logic
+       outside the input cones of the endpoints under 1.5 ns at
+       placement in 1.3), it saved nothing, and neither did the
+       low-slack units alone (``y3``), so all logic keeps the delay
+       mapping. The area came from the flops and ABC's buffers instead.
+     - ``runs/area_1_4.rst`` (synthesis trials)
+   * - AR-5
+     - Spares held to 2 to 3% of the logic cells would lose reserve
+       clusters as the netlist shrinks, breaking the reach rule and the
+       buffers that the metal-only ECO needs.
+     - Spares are budgeted in counts: 1.3's reserve clusters with their
+       buffers, and the hop hold's groups at half again of the redone
+       need by type and place. They go in after the floorplan.
+     - ``runs/spares_base.rst`` (mapping redone on the 1.4 netlists);
+       the spare report of the release run

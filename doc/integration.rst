@@ -120,10 +120,10 @@ Test
   their BIST ports tied off.
 * From release 1.2 the spare flip-flops are in the chains, and the ECO
   revision uses spares without changing a chain, so both revisions have
-  the same chains. A shift must run for the longest chain, 1,454 flops.
-  The lengths below are those of release 1.3 (run
-  ``signoff_release_clean_1_3_e``; release 1.2: 582 on chains 0 to 5, 583
-  on chain 6, 1,457 on chain 7).
+  the same chains. A shift must run for the longest chain, 1,457 flops.
+  The lengths below are those of release 1.4 (run
+  ``signoff_release_clean_1_4_a``; release 1.3: 594 or 595 on chains 0 to
+  6, 1,454 on chain 7).
 
 ======  ==========  ====  ====
 chain   clock       base  ECO
@@ -131,11 +131,11 @@ chain   clock       base  ECO
 0       clk         594   594
 1       clk         594   594
 2       clk         594   594
-3       clk         595   595
+3       clk         594   594
 4       clk         594   594
 5       clk         594   594
-6       clk         595   595
-7       ring_clk    1454  1454
+6       clk         594   594
+7       ring_clk    1457  1457
 ======  ==========  ====  ====
 
 Revisions

@@ -530,7 +530,9 @@ Floorplan
 The die is a 2:1 rectangle, long east-west, sized so that the standard
 cells (with scan flip-flops) and the SRAMs fill 53% of the core at the start
 of placement. The outline was fixed at that size at the 1.0 freeze. Release
-1.3 adds 6.3% of logic cells in the same outline and starts at 54.1%. The figures below are from the flow at commit 73ab98e
+1.3 added 6.3% of logic cells in the same outline and started at 54.1%;
+release 1.4 brings the start back under 53% in the same outline (area plan
+below). The figures below are from the flow at commit 73ab98e
 (``runs/route_first_pass.rst``, pass 2 onward).
 
 ===============================  ==========================================
@@ -549,6 +551,37 @@ clock gates of release 1.1 changed the RTL after the freeze for power
 alone (commits 01c7091 and f985470), with the function and the outline
 unchanged. The floorplan script now keeps the outline's 324 rows whatever
 the netlist's area.
+
+Area plan (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the floorplan's own figure (``floorplan_start.json``):
+every standard cell of the scan-swapped netlist, each flop at its scan
+flop's area, plus the twelve SRAMs, over the core area, before spares and
+placement repair. It is at most 53.0% in the fixed outline, and the
+floorplan check (``scripts/check_floorplan.py``) fails above that, with no
+lower bound, since the die area goal holds the outline.
+
+The area was measured by unit before anything changed
+(``runs/area_1_4.rst``): flops are 55% of the cells' area at the floorplan
+(5,465 of them), and 82% of the logic lies more than 1 ns from critical at
+8.0 ns, but mapping that logic for area saved nothing, since the area that
+ABC's area mapping saves is in the adders near critical. The plan therefore
+takes the area where it is:
+
+* Every flop maps to ``sg13g2_dfrbpq_1``, whose scan twin
+  ``sg13g2_sdfrbpq_1`` is 63.50 um2 against 68.95 for ``sg13g2_sdfrbp_1``.
+  No register uses an inverted output, and the two scan flops' clock to
+  output and setup differ by less than 0.02 ns at the slow corner.
+* ABC maps for delay with no buffering or sizing; placement repair buffers
+  and sizes with the wires known. Its buffers had been counted at the
+  floorplan and then reworked.
+* The regional reset nets, which ABC's buffers had split, get a buffer tree
+  built by place in the detail placement stage, eight loads a buffer.
+* All logic keeps the delay mapping, and the RTL stays frozen.
+
+The synthesized netlist is 32,436 logic cells in 632,133 um2 at the
+floorplan, 52.4% of the core (release 1.3: 682,869 um2, 54.1%).
 
 Data flows west to east, so the plan follows it:
 
@@ -590,22 +623,23 @@ synchronized reset of the register that the spare stands in for, or tied
 where that register has none.
 
 The hop hold's groups hold half again the need of each type found by
-mapping its cones onto the spare types (runs/spares_base.rst), placed on a
+mapping its cones onto the spare types (runs/spares_base.rst; redone on the
+release 1.4 netlists, where the ring side's cones take more NAND2), placed on a
 spiral around the centroid of the registers they serve, with buffers and
 delay cells for long nets and hold.
 
 ===========  ==============================  ==============================================
 group        centred on                      cells
 ===========  ==============================  ==============================================
-ring side    ``u_ring_regs`` global working  8 flops with the ring reset, 8 without; 15 MUX2,
-             and transfer registers          14 AOI21, 12 INV, 9 NAND2, 9 OAI21, 8 NOR2,
+ring side    ``u_ring_regs`` global working  8 flops with the ring reset, 8 without; 101 NAND2,
+             and transfer registers          35 AOI21, 29 INV, 26 NOR2, 15 MUX2, 12 OAI21,
                                              2 ``buf_4``, 1 ``buf_8``, 2 delay cells
 shadows      ``u_config_shadow`` global      8 flops without reset; 8 AOI21, 8 INV, 8 OAI21,
              shadows                         2 ``buf_4``, 3 delay cells
-loop         ``u_track_loop.loop_hold_q``    9 flops with the sample reset; 15 INV, 12 NOR2,
-                                             11 AOI21, 9 OAI21, 8 NAND2, 5 XNOR2, 2 XOR2,
+loop         ``u_track_loop.loop_hold_q``    9 flops with the sample reset; 12 NOR2, 11 INV,
+                                             9 NAND2, 8 AOI21, 8 OAI21, 2 XNOR2, 2 XOR2,
                                              2 ``buf_4``, 1 ``buf_8``, 3 delay cells
-trigger      the units' hop flags            15 NAND2, 3 AOI21, 2 INV, 2 NOR2, 1 ``buf_4``
+trigger      the units' hop flags            20 NAND2, 3 NOR2, 1 ``buf_4``
 units
 reserve      a 140 um grid                   a cluster at each point: 1 flop with its
                                              neighbours' synchronized reset, INV, NAND2,
@@ -617,17 +651,18 @@ The reserve grid covers the standard-cell area. A grid point inside an
 SRAM or its halo moves to the nearest free edge of the halo, which puts
 clusters at the channel mouths, and a point with no register within
 100 um is dropped. Every register is then within about 100 um of a
-cluster. In all the base of release 1.3 (RTL of commit 23f3610) has 888
-spare logic cells, 116 of them the reserve clusters' buffers, and 149
-spare flip-flops (116 reserve clusters), 3.2% of its 32,724 logic cells,
-with 1,906 tie cells and 1,890 diodes (run
-``signoff_release_clean_1_3_e``).
+cluster. Spares are budgeted in counts, not as a share of the logic cells
+(release 1.4): the reserve clusters follow the reach rule, and the hop
+hold's groups its mapped need. In all the base of release 1.4 has 1,036
+spare logic cells, 117 of them the reserve clusters' buffers, and 150 spare
+flip-flops (117 reserve clusters), with 2,209 tie cells and 2,193 diodes
+(run ``signoff_release_clean_1_4_a``); the base of release 1.3 had 888 and
+149 (116 clusters). Spares go in after the floorplan's utilization figure
+is taken, so they do not count toward it.
 
-The hop hold patch rebased on that RTL maps to 153 spare cells (108 patch
-cells and 21 flops) in runs ``signoff_release_clean_1_3_b`` and
-``signoff_release_clean_1_3_e``, against 113 in
-release 1.2 (123 in trial ``t2c`` on the RTL of dfccc2a), and the groups
-above still hold them. The ECO also takes spare buffers for its
+The hop hold patch maps to 207 spare cells (120 patch cells and 21 flops)
+on the netlists of release 1.4, against 153 (108 patch cells) in release
+1.3 and 113 in release 1.2, and the groups above hold them. The ECO also takes spare buffers for its
 own wiring: an input that lands more than 200 um from a weak driver moves
 behind the free spare buffer nearest that driver. The reserve clusters'
 buffers are there for that: with buffers only in the hop hold's groups,
@@ -648,10 +683,14 @@ SRAMs in the northeast, about 3.5 mm away by Manhattan distance. A buffered
 trunk with the default width and spacing runs from the pin to a root near
 the sinks' centroid, and the tree builder works below it with leaf
 clusters of at most 7 sinks (Liberty's fanout limit is 8, and one slot is
-kept for the ECO's flops). The SRAM clock pins hang on the register tree, so
-that their arrival falls in the same window as the bank output registers at
-their pin edges. Once the tree is built, two corrections follow (release
-1.3). A branch buffer with a load more than 400 um away moves to the
+kept for the ECO's flops). Each SRAM's clock pin hangs on the leaf net of
+its bank's clock gate, through two ``sg13g2_buf_4`` beside the gate and an
+``sg13g2_buf_8`` tap beside the pin, so that it follows the bank's data
+registers, which the gate clocks through a buffer and a leaf buffer
+(release 1.4; up to 1.3 the tap hung on the nearest register-tree net, and
+in trial ``v2`` of 1.4 that put the south banks' SRAMs up to 0.64 ns after
+their data registers and failed a read). Once the tree is built, two
+corrections follow (release 1.3). A branch buffer with a load more than 400 um away moves to the
 centroid of its loads when that brings its farthest load at least 100 um
 nearer: the tree builder legalizes a branch point inside the SRAM field into
 the nearest channel, and in run ``signoff_release_clean_1_3_b`` one such
@@ -661,6 +700,16 @@ skew 0.77 ns at the slow corner. And a register that the tree builder hung
 on a branch net beside buffers gets a leaf buffer of its own, since such
 registers were the earliest.
 ``ring_clk`` has its own small tree in the north-west.
+
+The tree builder balances its branches on its own estimates, so its skew
+moves with the placement: the first routed build of release 1.4 had
+0.844 ns at the slow corner, with one level-1 branch of 1,113 registers
+about 0.6 ns ahead of the latest sinks. A clock balance stage after the
+post-route repair (release 1.4) reads the arrivals on the extracted layout
+and puts ``sg13g2_buf_4`` at the input of each highest branch whose
+earliest sink is more than 0.45 ns before the clock's latest sink and which
+has room to move by what it needs, then routes the new nets. The hold fix
+works on that stage's extraction, at the slow and fast corners.
 
 The insertion delay must be at most 3.0 ns and the skew at most 0.6 ns at
 every corner, over every register and SRAM clock pin. Port budgets count
@@ -734,8 +783,8 @@ straps cross the block's TopMetal1 straps.
 Scan
 ----
 
-Flip-flops are swapped to ``sg13g2_sdfrbp_1`` before the power grid is
-built, and stitched by location after global placement into eight chains:
+Flip-flops are swapped to ``sg13g2_sdfrbpq_1`` (``sg13g2_sdfrbp_1`` up to
+release 1.3) before the power grid is built, and stitched by location after global placement into eight chains:
 chains 0 to 6 for the ``clk`` domain and chain 7 for the ``ring_clk``
 domain, so no chain crosses a clock domain and none ends on a synchronizer's
 first stage. The SRAMs are in no chain. Shift runs at 40 ns on both clocks

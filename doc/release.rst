@@ -26,6 +26,57 @@ release  commit      change
 1.3      628a942     a 125 MHz speed grade of both revisions on the same layouts
 =======  ==========  ==========================================================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that added this section to the release notes
+(named in the table above). It brings both revisions back under the 53% starting utilization
+that the outline was drawn for at the 1.0 freeze: 52.4% (632,133 um2 of
+cells at the floorplan) against 54.1% in 1.3, in the same outline, pins,
+macro places and power grid, at every target and margin of 1.3 in both
+speed grades. The RTL, the function and the locked bench are those of
+1.3, and the ECO revision is still a metal-only change on the base's
+spares.
+
+Every file that builds or judges the design is as in commit d238137, and
+the commits after it change only documents, run records, pictures and the
+group labels of the record script ``scripts/area_groups.py``.
+Every figure of 1.4 comes from one ``make signoff SIGNOFF_FLAGS=--record``
+of d238137 in a clean checkout (run ``signoff_release_clean_1_4_a``,
+``runs/signoff_release_clean.rst``), which also wrote the hand-off views of
+both revisions with the SDC of both grades.
+
+* The area was measured by unit first (``runs/area_1_4.rst``): flops were
+  55% of the cells' area at the floorplan. Mapping the logic with slack for
+  area saved nothing (trials ``y2``, ``y3``), so all logic keeps the delay
+  mapping, and synthesis changes in two places: every flop maps to
+  ``sg13g2_dfrbpq_1``, whose scan twin ``sg13g2_sdfrbpq_1`` is 63.50 um2
+  against 68.95 (no register uses an inverted output), and ABC no longer
+  buffers or sizes. The RTL stays frozen at 1.3's (23f3610).
+* Placement builds each regional reset net's buffer tree by place, eight
+  loads a buffer; the placer's repair had strung them as chains of up to 15
+  buffers once ABC's fanout buffers were gone.
+* Clock tree: each SRAM's clock hangs on the leaf net of its bank's clock
+  gate through three buffers, so that it follows its data registers. A new
+  clock balance stage after the post-route repair moves early branches of
+  the tree later on the extracted layout, and the hold fix works on that
+  stage's extraction, at the slow and fast corners, with up to three delay
+  cells an endpoint. The skew of ``clk`` is 0.493 ns at the slow corner
+  (1.3: 0.583).
+* Spares: the hop hold's groups hold half again the need of the mapping
+  redone on the 1.4 netlists; the reserve clusters are 1.3's (AR-5).
+* The floorplan check fails above 53.0% starting utilization, with no lower
+  bound and no listed band, and CI shows it rejecting the 1.3 report.
+* ``make area-by-unit`` writes the area table by unit, and
+  ``scripts/area_groups.py`` the standard-cell area by group.
+* The findings AR-1 to AR-5 of the design review are in its table.
+
+The figures, and the runs and commits they come from, are in the README's
+table, ``runs/area_1_4.rst``, ``runs/timing_base_1_4.rst``,
+``runs/timing_base_125_1_4.rst``, ``runs/timing_eco_1_4.rst``,
+``runs/timing_eco_125_1_4.rst``, ``runs/power_1_4.rst`` and
+``runs/eco_metal.rst``.
+
 Release 1.3
 -----------
 
@@ -122,8 +173,8 @@ hand-off views of both revisions.
 * The findings SR-1 to SR-5 of the design review are in its table.
 
 The figures, and the runs and commits they come from, are in the README's
-table, ``runs/timing_base_1_2.rst``, ``runs/timing_eco_1_2.rst`` and
-``runs/power_1_2.rst``.
+table as it stood at releases 1.2 and 1.3, ``runs/timing_base_1_2.rst``,
+``runs/timing_eco_1_2.rst`` and ``runs/power_1_2.rst``.
 
 Release 1.1
 -----------

@@ -42,6 +42,51 @@ With the tie nets renamed in copies of both databases, frozen passed
 spare flip-flops keep their base names and equiv matched them to the ECO
 netlist's registers without a setting.
 
+Release 1.4
+-----------
+
+The figures below are from ``make signoff SIGNOFF_FLAGS=--record`` of
+commit d238137 in a clean checkout (run ``signoff_release_clean_1_4_a``,
+``runs/signoff_release_clean.rst``): ``flow/eco_metal.tcl`` on the base
+built there, with the hop hold patch of 1.3 on the 1.3 RTL, which 1.4
+keeps. Release 1.4 changed the synthesis (flops, no ABC buffering), so the
+patch that ``scripts/eco_cones.py`` writes is new: 21 flops and 120 logic
+cells, mapped onto 207 spare logic cells (153 in 1.3). Sign-off's results
+of the revision at both periods are in the README and in
+``runs/timing_eco_1_4.rst`` and ``runs/timing_eco_125_1_4.rst``.
+
+Spare use
+~~~~~~~~~
+
+The ECO takes 33 spare buffers for its own wiring: 17 for fanout, 4 for
+slew and 12 for long wires. In all 261 spares are used and 925 left,
+counted from ``reports/eco_size.rpt`` of the ECO folder.
+
+=======  ====  ====
+region   used  left
+=======  ====  ====
+ring     157   82
+shadows  24    13
+loop     3     64
+units    4     20
+reserve  73    746
+=======  ====  ====
+
+The ring side's group, sized on the redone mapping, held most of its
+cones (65 of its 101 NAND2). 21 long wires from weak drivers found no free
+spare buffer within 200 um and stay as they are; sign-off's electrical
+check passes with them. One unused spare diode was moved for an antenna.
+
+====================================  =============================================
+item                                  count
+====================================  =============================================
+spares used                           261 (207 logic, 21 flip-flops, 33 buffers)
+cells added, removed or moved         0
+nets routed again (ECO stage)         672
+new nets                              240
+masks changed                         Metal1 to Metal5, Via1 to Via4
+====================================  =============================================
+
 Release 1.3
 -----------
 

@@ -53,3 +53,21 @@ q8b,2026-12-26,bd6cff1,6_final,,,,0,,,hold fix of q8 rerun with sinks over 300 u
 q8beco,2026-12-26,9052dd8,6_final,,,,0,,,ECO of 9052dd8 on the base of trial q8b (reserve clusters with a buf_4): 3 fanout and 26 long-wire buffers; 21 long wires left for want of a free spare buffer within 200 um; sign-off's electrical check under fmtrig_125_eco fails: the sg13g2_nor4_1 net _06431_ with two spare inputs 146 and 157 um away at 3.134 ns of slew (slow; limit 2.507) and _06456_ at 2.585 ns; slack passes
 q8beco2,2026-12-26,9052dd8,6_final,,,,0,,,ECO with a slew rule ahead of the distance rule (nets with new inputs on weak drivers estimated on placement parasitics over 1.4 ns get their new inputs behind the nearest free spare buffer): 7 slew buffers (_06431_ estimated 2.16 ns); sign-off's electrical and slack checks under fmtrig_125_eco pass
 signoff_release_clean_1_3_e,2026-12-26,da21d4a,6_final,0.271,0.000,0.079,0,0,,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 149 minutes: SIGNOFF PASS of fmtrig (setup +0.781 ns at 8.51 ns), fmtrig_125 (+0.271 ns at 8.0 ns), fmtrig_eco (+0.775 ns) and fmtrig_125_eco (+0.265 ns); hold +0.079/+0.078 ns; recovery +0.617/+0.590 ns at 8.0 ns; clk skew 0.583 ns, insertion 2.645 ns; power 44.5/47.2 mW base, 43.7/46.4 mW ECO; every own check passed; release 1.3"
+x1,2026-12-26,6620ffb,1_synth,,,,,,671024,"synthesis of the 1.3 RTL at 8.0 ns with the 1.3 script less ABC's buffer, upsize and dnsize: the same mapping (32,724 logic cells) without its 1,624 buffers; 11,786 um2 less; 53.71% starting utilization (area counted with flops at the scan flop's area)"
+x2,2026-12-26,6620ffb,1_synth,,,,,,623906,"synthesis trial: the whole netlist mapped for area (dc2 and &nf -R 1000, no buffering): 52.16%, but the CORDIC and loop adders lose their delay structure (AR-4), not pursued"
+D3,2026-12-26,6620ffb,1_synth,,,,,,627994,"synthesis trial: dc2 ahead of the delay mapping (&nf -D 8000): 52.29%; dc2 rebalances the Kogge-Stone adders for area, which 1.0 found 1 ns slower on the loop, not pursued"
+y2,2026-12-26,6620ffb,1_synth,,,,,,671839,"synthesis trial (AR-4): logic outside the input cones of the 944 endpoints under 1.5 ns of setup slack in the placed 1.3 database mapped for area, the rest for delay, no buffering: 40% of the gate-level cells mapped for area, 53.74%, 815 um2 more than x1; area mapping of the logic with slack saves nothing"
+y3,2026-12-26,6620ffb,1_synth,,,,,,672434,"synthesis trial: the logic of the low-slack units (ring registers, shadows, readout, capture control; by source file) mapped for area: 53.76%, no saving"
+v0,2026-12-26,7d76b01,3_3_detail_place,0.114,0.000,-0.141,0,,746079,"flops mapped to sg13g2_dfrbpq_1 and no ABC buffering: 52.40% starting utilization (632,133 um2 of cells); placement against the 1.3 base at the same stage (+0.237 ns, loop +0.794, 784,360 um2): worst is now the recovery of the capture region's reset, +0.11 ns (1.3 +0.53), through a chain of 15 sg13g2_buf_1 that the placer's repair built; loop +0.653; congestion 22.30% against 23.04%"
+v1,2026-12-26,7d76b01,3_3_detail_place,,,,,,,"repair_design -buffer_gain 4.0 in place of the reset chains: stopped with EST-0104 (inconsistent parasitics state), not pursued"
+v2,2026-12-26,899e352,3_3_detail_place,0.239,0.000,-0.141,0,,751566,"reset trees built by place (two nets of 3,377 and 837 loads, 662 chained buffers removed, three levels of sg13g2_buf_4): recovery +3.47 ns at placement, worst +0.239 (1.3 +0.237), loop +0.653; after the tree stage the SRAM read of bank 5 misses setup by 0.07 ns: the south taps hang on register-tree nets at 2.93 to 3.04 ns while the bank data registers are at 2.39 to 2.51 ns (1.3: 2.83 and 2.68 to 2.82)"
+v3,2026-12-26,f419165,4_1_cts,-0.31,-40.13,,,,,"SRAM taps chosen by estimated arrival inside a window from the earliest register to the bank's data registers: the tree's arrivals before the later tree edits put most taps on nets 800 to 1,800 um away; worse, not kept"
+v4,2026-12-26,f419165,4_1_cts,0.08,0.000,0.000,,,,"each SRAM clock hung on its bank gate's leaf net through two sg13g2_buf_4 at the gate and the sg13g2_buf_8 tap: SRAM clocks 0.17 to 0.20 ns before their data registers, read slack +0.80 to +0.84 ns at the tree stage (1.3: +0.38 to +0.72); worst after the tree stage's repair +0.08 ns, on evt_ready into the reporter (1.3: +0.21)"
+w1,2026-12-26,8b593ce,6_final,0.365,0.000,0.077,0,,,"first routed build of the 1.4 flow (SRAM clocks on their bank gate's leaf net): sign-off's timing passes under fmtrig_125 (setup +0.365 ns, hold +0.077 ns, recovery +1.181 ns, removal +0.408 ns) and fmtrig (+0.875 ns); the own clock tree check fails: clk skew 0.844 ns at slow (SRAM of bank 0 at 1.79 ns to the reporter's time_high_q at 2.68 ns), 0.717 ns among registers alone; the level-1 branch clkbuf_1_0_1_clk_regs reaches its 1,113 registers between 1.90 and 2.02 ns (1.3: 0.583 ns, registers 2.04 to 2.65 ns)"
+w2,2026-12-26,8b593ce,6_final,0.266,0.000,-0.080,0,,,"working tree on 8b593ce; branch balance inside the hold fix stage, two rounds, on the post-route extraction with the new buffers' wires unrouted: 24 buffers; the flow's final report has hold -0.080 ns at slow and -0.021 ns at fast on the data inputs of the SRAM of bank 3, whose tap moved later by three buffers; 228 delay cells"
+w3,2026-12-26,8b593ce,6_final,0.283,0.000,-0.127,0,,,"working tree on 8b593ce; clock balance as a stage of its own before the hold fix, routed and extracted, two rounds: clk skew 0.592 ns at slow and insertion 2.841 ns, now at the reporter's slot 5 registers, which the second round moved from the earliest sinks to the latest; the hold fix, judging the fast corner only, left the SRAM data inputs of bank 3 at -0.127 ns at slow; 310 delay cells"
+w4,2026-12-26,8b593ce,6_final,0.191,0.000,0.023,0,,,"working tree on 8b593ce; clock balance in one round, a branch moved when it has room for 0.15 ns of its move; hold fix at the slow and fast corners, one delay cell an endpoint: clk skew 0.660 ns at slow (SRAM of bank 0 earliest, under a branch moved only in part); SRAM data inputs of bank 3 at +0.023 ns of hold at slow after one delay cell for a deficit of 0.271 ns; 45 balance buffers, 227 delay cells"
+w5,2026-12-26,8b593ce,5_4_hold_fix,,,,0,,,"working tree on 8b593ce; clock balance moving only branches with room for all of their move (72 buffers on 32 branches); stopped in the hold fix, whose script was changed while it ran"
+w6,2026-12-26,ee5946b,6_final,0.116,0.000,0.063,0,,,"w5's balanced database with the hold fix giving an endpoint up to three delay cells (274, 106 and 33 endpoints in its passes; 374 cells): clk skew 0.493 ns at slow, insertion 2.727 ns; sign-off's timing group under fmtrig_125 passes: setup +0.268 ns, hold +0.071 ns; flow's final report setup +0.116 ns on rd_ready into rd_data"
+signoff_release_clean_1_4_a,2026-12-26,d238137,6_final,0.268,0.000,0.071,0,0,814461,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 115 minutes: SIGNOFF PASS of fmtrig (setup +0.778 ns at 8.51 ns), fmtrig_125 (+0.268 ns at 8.0 ns), fmtrig_eco (+0.775 ns) and fmtrig_125_eco (+0.265 ns); hold +0.071/+0.071 ns; recovery +1.008/+1.005 ns and removal +0.362/+0.363 ns at 8.0 ns; loop +0.636/+0.637 ns at 8.0 ns; clk skew 0.493/0.494 ns, insertion 2.727/2.728 ns; power 41.6/44.1 mW base, 40.8/43.3 mW ECO; starting utilization 52.43% (632,133 um2 of cells); every own check passed; release 1.4"
+w6eco,2026-12-26,ee5946b,6_final,0.265,0.000,0.071,0,,,"make eco-layout on the base of trial w6: 261 spares used (207 logic, 21 flops, 33 buffers), 21 long wires left without a spare buffer; sign-off under fmtrig_125_eco passes the timing group and the frozen, equiv, crossings and antenna checks (setup +0.265 ns, hold +0.071 ns); under fmtrig_eco the timing group (+0.775 ns); changed masks Metal1 to Metal5, Via1 to Via4"

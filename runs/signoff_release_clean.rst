@@ -1,6 +1,46 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.4
+-----------
+
+Run ``signoff_release_clean_1_4_a``: ``make signoff SIGNOFF_FLAGS=--record``
+of commit d238137, cloned into an empty folder with ``build`` a link to an
+empty cache folder, started at 17:14 and left on its commit until it
+ended at 19:09, 115 minutes in all. The base flow took 37 minutes to GDS
+(17:51), the base's two sign-offs and own checks ended at 18:24, the ECO
+stage and the ECO's final views at 18:33, and the ECO's two sign-offs and
+own checks at 19:09. Sign-off's DRC took 27 minutes of each sign-off.
+Every figure of release 1.4 comes from this run; the figures that the
+trials ``w6`` and its ECO had given on the same databases were the same
+(the flow repeats exactly: the clock balance stage's log equalled that of
+trial ``w5``). In the same checkout, after the run, ``make views`` and
+``make views-eco`` wrote the hand-off views of both revisions, with the
+SDC of both modes at both grades, ``make image-final image-clock
+image-spares`` drew ``runs/route_1_4.png`` and ``runs/clock_tree_1_4.png``,
+and ``make area-by-unit`` wrote the 1.4 table of ``runs/area_1_4.rst``.
+
+==================================  ===============================  ===============================
+step                                base                             ECO revision
+==================================  ===============================  ===============================
+``fmtrig`` (8.51 ns)                SIGNOFF PASS, 29 checks          ``fmtrig_eco``: SIGNOFF PASS, 30
+``fmtrig_125`` (8.0 ns)             SIGNOFF PASS, 29 checks          ``fmtrig_125_eco``: SIGNOFF PASS, 30
+trigger latency, both grades        16 cycles (``check_latency``)    16 cycles
+clock tree (``check_clock_tree``)   pass: skew 0.493 ns, insertion   pass: skew 0.494 ns, insertion
+                                    2.727 ns at the slow corner      2.728 ns at the slow corner
+TopMetal2 (``check_top_metal``)     pass                             pass
+scan shift, 8 chains                pass                             pass
+four-state reset check              pass, 20,000 cycles              pass, 20,000 cycles
+base RTL and netlist unchanged      pass (23f3610, same netlist)
+checks fail on bad inputs           both rejected as expected
+floorplan (``check_floorplan``)     pass: 52.43% (``make
+                                    check-floorplan`` in the same
+                                    checkout after the run); CI
+                                    rejects the 1.3 report
+changed layers                                                       Metal1 to Metal5, Via1 to Via4;
+                                                                     no component changed
+==================================  ===============================  ===============================
+
 Release 1.3
 -----------
 

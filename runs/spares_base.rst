@@ -131,3 +131,46 @@ The picture ``runs/spares_base.png`` shows the base of
 ``signoff_release_clean_1_2``:
 SRAMs in grey, registers in light blue, reserve spares in blue and the hop
 hold's groups in orange.
+
+Release 1.4: mapping redone
+---------------------------
+
+Release 1.4 maps every flop to ``sg13g2_dfrbpq_1`` and leaves buffering to
+placement, so the base and ECO netlists change and the hop hold's patch with
+them: 21 flops and 120 logic cells (108 in 1.3), which map onto 207 spare
+cells (153 in 1.3). The patch was written by ``scripts/eco_cones.py`` for the
+1.4 ECO netlist against the 1.4 base, on a dump of the placed base of trial
+v2 (the dump records the registers and each net's driver through buffers,
+which placement repair does not change), and mapped with the command above.
+The ring side's cones now take many more NAND2, since the new mapping's
+wide gates are broken into the spare types. The hop hold's groups in
+``flow/spares.tcl`` hold half again each need, rounded up; the reserve
+clusters are those of 1.3, with their buffers (AR-5). In the release run the
+ECO used its own mapping of the same patch.
+
+=======  ===========================  ====  ======
+region   type                         need  spares
+=======  ===========================  ====  ======
+ring     sg13g2_a21oi_1                 23      35
+ring     sg13g2_inv_1                   19      29
+ring     sg13g2_mux2_1                  10      15
+ring     sg13g2_nand2_1                 67     101
+ring     sg13g2_nor2_1                  17      26
+ring     sg13g2_o21ai_1                  8      12
+ring     sg13g2_sdfrbpq_1 (no reset)     5       8
+ring     sg13g2_sdfrbpq_1 (reset)        5       8
+shadows  sg13g2_a21oi_1                  5       8
+shadows  sg13g2_inv_1                    5       8
+shadows  sg13g2_o21ai_1                  5       8
+shadows  sg13g2_sdfrbpq_1 (no reset)     5       8
+loop     sg13g2_a21oi_1                  5       8
+loop     sg13g2_inv_1                    7      11
+loop     sg13g2_nand2_1                  6       9
+loop     sg13g2_nor2_1                   8      12
+loop     sg13g2_o21ai_1                  5       8
+loop     sg13g2_sdfrbpq_1 (reset)        6       9
+loop     sg13g2_xnor2_1                  1       2
+loop     sg13g2_xor2_1                   1       2
+units    sg13g2_nand2_1                 13      20
+units    sg13g2_nor2_1                   2       3
+=======  ===========================  ====  ======

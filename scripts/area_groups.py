@@ -3,7 +3,7 @@
 
 Reads a netlist written by the flow (final.v) and the Liberty file whose cell
 areas it counts, and prints an RST table of cells and area by group. The
-groups follow the flow's instance names: synthesised logic (_N_), registers,
+groups follow the flow's instance names: synthesized logic (_N_), registers,
 clock gates, repair buffers of placement and routing, the reset trees, the
 clock tree, hold cells, spare cells with their ties and diodes, other ties and
 antenna diodes. Macros are counted apart. A cell that fits no group stops the
@@ -30,9 +30,9 @@ GROUPS = (
         or n == "test_mode_input"),
     ("antenna diodes", lambda n, m: m == "sg13g2_antennanp"),
     ("ties", lambda n, m: m in ("sg13g2_tiehi", "sg13g2_tielo")),
-    ("synthesised logic", lambda n, m: re.match(r"_\d+_$", n)),
+    ("synthesized logic", lambda n, m: re.match(r"_\d+_$", n)),
 )
-LAYOUT_GROUPS = ("synthesised logic", "registers", "clock gates", "repair buffers", "reset trees",
+LAYOUT_GROUPS = ("synthesized logic", "registers", "clock gates", "repair buffers", "reset trees",
                  "clock tree", "hold cells", "ties", "antenna diodes", "spare cells", "spare ties and diodes")
 
 
