@@ -24,13 +24,15 @@ release  commit      change
 1.1      22e2755     power recovery at unchanged targets, hand-off view fixes
 1.2      d83b4b1     spare cells in the base, the hop hold as a metal-only ECO
 1.3      628a942     a 125 MHz speed grade of both revisions on the same layouts
+1.4      1a2a1f7     area recovery into the outline drawn for 53% starting
+                     utilization, at the targets and margins of 1.3
 =======  ==========  ==========================================================
 
 Release 1.4
 -----------
 
-Release 1.4 is the commit that added this section to the release notes
-(named in the table above). It brings both revisions back under the 53% starting utilization
+Release 1.4 is commit 1a2a1f7, which added this section to the release
+notes. It brings both revisions back under the 53% starting utilization
 that the outline was drawn for at the 1.0 freeze: 52.4% (632,133 um2 of
 cells at the floorplan) against 54.1% in 1.3, in the same outline, pins,
 macro places and power grid, at every target and margin of 1.3 in both

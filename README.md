@@ -16,9 +16,8 @@ Two revisions are delivered. The base is the RTL with the clock gates of
 release 1.1, the spare cells of release 1.2 and the 125 MHz timing changes
 of release 1.3 (base RTL frozen at commit 23f3610). The ECO revision adds
 the hop hold (LOOP_CTRL bits 7 to 3) on the base's routed database, from
-release 1.2 as a metal-only change on those spares. Release 1.4 (the
-commit that adds its notes, `doc/release.rst`) recovers the area that 1.3
-added: both revisions start placement at 52.4% of the outline drawn at the
+release 1.2 as a metal-only change on those spares. Release 1.4 (commit
+1a2a1f7) recovers the area that 1.3 added: both revisions start placement at 52.4% of the outline drawn at the
 1.0 freeze for 53%, against 54.1% in 1.3, with the RTL of 1.3. Both
 revisions are signed off in both speed grades on one layout each:
 `signoff run` ends SIGNOFF PASS for `signoff/fmtrig.toml` and
@@ -34,8 +33,8 @@ buildable from their commits. Releases are named by commit
 
 Release 1.3 (commit 628a942): every figure of both revisions at both speed
 grades from one `make signoff SIGNOFF_FLAGS=--record` of commit da21d4a in
-a clean checkout (run `signoff_release_clean_1_3_e`). Release 1.4: every
-figure from one `make signoff SIGNOFF_FLAGS=--record` of commit d238137 in
+a clean checkout (run `signoff_release_clean_1_3_e`). Release 1.4 (commit
+1a2a1f7): every figure from one `make signoff SIGNOFF_FLAGS=--record` of commit d238137 in
 a clean checkout (run `signoff_release_clean_1_4_a`); both runs are in
 `runs/signoff_release_clean.rst`. Each layout is signed off at 8.51 ns
 (`fmtrig`, `fmtrig_eco`) and at 8.0 ns (`fmtrig_125`, `fmtrig_125_eco`).
