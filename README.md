@@ -62,7 +62,7 @@ stood at release 1.3 (commit 628a942).
 | power, workload | 54.0 mW base, 53.4 mW ECO; at 125 MHz 57.4 and 56.8 mW; 1.4: no more than 1.3 | 44.5 mW | 41.6 mW | 47.2 mW | 44.1 mW | 43.7 mW | 40.8 mW | 46.4 mW | 43.3 mW |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean | clean | clean | clean | clean |
 | coverage, mutants | 90%; 85% and 70% | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 | 99.3%, 98.8%; 27 of 30, 19 of 20 |
-| spare cells | in counts: reserve clusters by reach, hop hold groups at half again of its need | 888 logic, 149 flops | 1,036 logic, 150 flops |  |  | 205 used, 832 left | 261 used, 925 left |  |  |
+| spare cells | the plan's; from 1.4 in counts: reserve clusters by reach, hop hold groups at half again of its need | 888 logic, 149 flops | 1,036 logic, 150 flops |  |  | 205 used, 832 left | 261 used, 925 left |  |  |
 | ECO size | about 100 gates and 10 flops, at most 300 cells moved; metal only |  |  |  |  | 21 flops, 153 logic cells and 31 buffers on spares; 0 added, removed or moved | 21 flops, 207 logic cells and 33 buffers on spares; 0 added, removed or moved |  |  |
 | masks the ECO changes | metal and via only |  |  |  |  | Metal1 to Metal5, Via1 to Via4 | Metal1 to Metal5, Via1 to Via4 |  |  |
 | cell count | about 30,000 | 32,724 logic cells | 32,436 logic cells |  |  |  |  |  |  |
