@@ -12,8 +12,16 @@ read_liberty -lib $slow_lib
 read_liberty -lib $sram_lib
 set flatten [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ? {} : {-flatten}}]
 set keep_hierarchy [expr {$flatten eq {} ? {--keep-hierarchy} : {}}]
-read_slang -j 8 --top fmtrig {*}$keep_hierarchy {*}$::env(RTL_FILES)
+# The compact derivative's design file defines FMTRIG_COMPACT, which the
+# Makefile passes in SYNTH_DEFINES. Assertions are for the bench and the
+# formal check only, and are dropped here.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -D $define }
+}
+read_slang -j 8 --top fmtrig {*}$keep_hierarchy {*}$defines {*}$::env(RTL_FILES)
 hierarchy -check -top fmtrig
+chformal -remove
 yosys proc
 
 # Only register outputs and ports keep public names. Flattening leaves several

@@ -1,4 +1,6 @@
 // Capture write control with the sample delay and the bank pin registers.
+// The compact derivative (FMTRIG_COMPACT) keeps the write index as one
+// capture index and takes bank and row from it by the bank map.
 module capture_ctrl
   import fmtrig_pkg::*;
 (
@@ -11,16 +13,27 @@ module capture_ctrl
   input  logic                          arm,
   input  logic [12:0]                   post_count,
   input  logic                          read_issue,
+`ifdef FMTRIG_COMPACT
+  input  logic [12:0]                   read_index,
+`else
   input  logic [3:0]                    read_bank,
   input  logic [8:0]                    read_row,
+`endif
   input  logic                          readout_done,
   output logic                          done,
   output logic [2:0]                    state,
+`ifdef FMTRIG_COMPACT
+  output logic [12:0]                   index,
+  output logic [BANKS-1:0]              bank_enable,
+  output logic [CHANNELS-1:0]           bank_write,
+  output logic [CHANNELS-1:0][9:0]      bank_row,
+`else
   output logic [3:0]                    index_bank,
   output logic [8:0]                    index_row,
   output logic [BANKS-1:0]              bank_enable,
   output logic [CHANNELS-1:0]           bank_write,
   output logic [CHANNELS-1:0][8:0]      bank_row,
+`endif
   output logic [CHANNELS-1:0][31:0]     bank_wdata
 );
 
@@ -31,10 +44,15 @@ module capture_ctrl
   logic                           write_valid_q;   // sample at the write stage is valid
   logic [2:0]                     state_q;
   logic [2:0]                     state_d;
+`ifdef FMTRIG_COMPACT
+  logic [12:0]                    index_q;         // write index
+  logic [12:0]                    index_d;
+`else
   logic [3:0]                     bank_q;          // write index, bank part
   logic [3:0]                     bank_d;
   logic [8:0]                     row_q;           // write index, row part
   logic [8:0]                     row_d;
+`endif
   logic [12:0]                    post_left_q;
   logic [12:0]                    post_left_d;
   logic                           writing;
@@ -44,7 +62,11 @@ module capture_ctrl
   logic [BANKS-1:0]               enable_d;
 
   logic [CHANNELS-1:0][31:0]      wdata_q;         // one copy per channel
+`ifdef FMTRIG_COMPACT
+  logic [CHANNELS-1:0][9:0]       row_pin_q;
+`else
   logic [CHANNELS-1:0][8:0]       row_pin_q;
+`endif
   logic [CHANNELS-1:0]            write_pin_q;
   logic [BANKS-1:0]               enable_pin_q;
 
@@ -63,7 +85,11 @@ module capture_ctrl
   // STATE MACHINE
   assign writing    = (state_q == CAP_FILLING) || (state_q == CAP_ARMED) || (state_q == CAP_POST);
   assign written    = writing && write_valid_q;
+`ifdef FMTRIG_COMPACT
+  assign index_last = (index_q == 13'(CAPTURE_WORDS - 1));
+`else
   assign index_last = (bank_q == 4'(BANKS - 1)) && (row_q == 9'(BANK_ROWS - 1));
+`endif
 
   always_comb begin
     state_d     = state_q;
@@ -109,6 +135,30 @@ module capture_ctrl
   end
 
   // WRITE INDEX
+`ifdef FMTRIG_COMPACT
+  always_comb begin
+    index_d = index_q;
+    if ((state_q == CAP_IDLE) && arm) begin
+      index_d = '0;
+    end else if (written) begin
+      index_d = index_last ? 13'd0 : index_q + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= CAP_IDLE;
+      index_q       <= '0;
+      post_left_q   <= '0;
+      write_valid_q <= 1'b0;
+    end else begin
+      state_q       <= state_d;
+      index_q       <= index_d;
+      post_left_q   <= post_left_d;
+      write_valid_q <= delay_q[SHARED_STAGES-1][32];
+    end
+  end
+`else
   always_comb begin
     bank_d = bank_q;
     row_d  = row_q;
@@ -138,6 +188,7 @@ module capture_ctrl
       write_valid_q <= delay_q[SHARED_STAGES-1][32];
     end
   end
+`endif
 
   // BANK PIN REGISTERS
   // The write decision for the next sample already includes the trigger of
@@ -148,7 +199,11 @@ module capture_ctrl
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+`ifdef FMTRIG_COMPACT
+      enable_d[b] = (write_next && (bank_of(index_d) == 3'(b))) || (read_issue && (bank_of(read_index) == 3'(b)));
+`else
       enable_d[b] = (write_next && (bank_d == 4'(b))) || (read_issue && (read_bank == 4'(b)));
+`endif
     end
   end
 
@@ -171,7 +226,11 @@ module capture_ctrl
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         write_pin_q[c] <= write_next;
+`ifdef FMTRIG_COMPACT
+        row_pin_q[c]   <= read_issue ? row_of(read_index) : row_of(index_d);
+`else
         row_pin_q[c]   <= read_issue ? read_row : row_d;
+`endif
         wdata_q[c]     <= delay_q[SHARED_STAGES-1][31:0];
       end
     end
@@ -184,7 +243,11 @@ module capture_ctrl
   assign bank_wdata  = wdata_q;
   assign done        = (state_q == CAP_DONE);
   assign state       = state_q;
+`ifdef FMTRIG_COMPACT
+  assign index       = index_q;
+`else
   assign index_bank  = bank_q;
   assign index_row   = row_q;
+`endif
 
 endmodule

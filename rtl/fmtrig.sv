@@ -285,6 +285,16 @@ module fmtrig
   logic                          arm;
   logic                          capture_done;
   logic [2:0]                    capture_state;
+`ifdef FMTRIG_COMPACT
+  logic [12:0]                   capture_index;
+  logic                          read_issue;
+  logic [12:0]                   read_index;
+  logic                          readout_done;
+  logic [BANKS-1:0]              bank_enable;
+  logic [CHANNELS-1:0]           bank_write;
+  logic [CHANNELS-1:0][9:0]      bank_row;
+  logic [BANKS-1:0]              bank_load;
+`else
   logic [3:0]                    index_bank;
   logic [8:0]                    index_row;
   logic                          read_issue;
@@ -294,6 +304,7 @@ module fmtrig
   logic [BANKS-1:0]              bank_enable;
   logic [CHANNELS-1:0]           bank_write;
   logic [CHANNELS-1:0][8:0]      bank_row;
+`endif
   logic [CHANNELS-1:0][31:0]     bank_wdata;
   logic [BANKS-1:0][31:0]        bank_rdata;
 
@@ -307,19 +318,41 @@ module fmtrig
     .arm          (arm),
     .post_count   (global_shadow.post_count),
     .read_issue   (read_issue),
+`ifdef FMTRIG_COMPACT
+    .read_index   (read_index),
+`else
     .read_bank    (read_bank),
     .read_row     (read_row),
+`endif
     .readout_done (readout_done),
     .done         (capture_done),
     .state        (capture_state),
+`ifdef FMTRIG_COMPACT
+    .index        (capture_index),
+`else
     .index_bank   (index_bank),
     .index_row    (index_row),
+`endif
     .bank_enable  (bank_enable),
     .bank_write   (bank_write),
     .bank_row     (bank_row),
     .bank_wdata   (bank_wdata)
   );
 
+`ifdef FMTRIG_COMPACT
+  // Banks 2p and 2p + 1 of pair p face each other across the one channel.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sram_1024x32 u_sram (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .enable    (bank_enable[b]),
+      .write     (bank_write[b / CHANNEL_BANKS]),
+      .addr      (bank_row[b / CHANNEL_BANKS]),
+      .wdata     (bank_wdata[b / CHANNEL_BANKS]),
+      .rdata     (bank_rdata[b])
+    );
+  end
+`else
   // Banks 0 to 5 face the north channel and banks 6 to 11 the south one.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_512x32 u_sram (
@@ -332,6 +365,7 @@ module fmtrig
       .rdata     (bank_rdata[b])
     );
   end
+`endif
 
   // READOUT
   readout u_readout (
@@ -339,18 +373,42 @@ module fmtrig
     .rst_n        (rst_readout_n),
     .test_mode    (test_mode),
     .capture_done (capture_done),
+`ifdef FMTRIG_COMPACT
+    .start_index  (capture_index),
+    .read_issue   (read_issue),
+    .read_index   (read_index),
+    .bank_rdata   (bank_rdata),
+    .bank_load    (bank_load),
+`else
     .start_bank   (index_bank),
     .start_row    (index_row),
     .read_issue   (read_issue),
     .read_bank    (read_bank),
     .read_row     (read_row),
     .bank_rdata   (bank_rdata),
+`endif
     .readout_done (readout_done),
     .rd_valid     (rd_valid),
     .rd_last      (rd_last),
     .rd_data      (rd_data),
     .rd_ready     (rd_ready)
   );
+
+`ifdef FMTRIG_COMPACT
+  // BANK ACCESS RULE
+  // Assertions only: a bank read is never followed by an access of the same
+  // bank in the next cycle, and each bank output register loads exactly two
+  // cycles after its bank's read. They hold the two-cycle A_DOUT paths of the
+  // SDC to the RTL, in the bench and in the formal check (tests/bank_rule).
+  bank_rule u_bank_rule (
+    .clk         (clk),
+    .rst_n       (rst_readout_n),
+    .test_mode   (test_mode),
+    .bank_enable (bank_enable),
+    .bank_write  (bank_write),
+    .bank_load   (bank_load)
+  );
+`endif
 
   // RING NODE AND WORKING REGISTERS
   logic                          ring_write;
@@ -432,7 +490,11 @@ module fmtrig
     .snapshot_toggle      (snapshot_toggle),
     .snapshot_ack         (snapshot_ack),
     .capture_state        (capture_state),
+`ifdef FMTRIG_COMPACT
+    .capture_index        (capture_index),
+`else
     .capture_index        ({index_bank, index_row}),
+`endif
     .estimate             (estimate),
     .drift                (drift),
     .lost_count           (lost_count),

@@ -5,10 +5,20 @@ package fmtrig_pkg;
   localparam int MAX_UNITS     = 12;
   localparam int UNITS_PER_COPY = 4;
   localparam int CAPTURE_WORDS = 6144;
+`ifdef FMTRIG_COMPACT
+  // Compact derivative: six 1024x32 banks around one channel. Each bank read
+  // takes two cycles, so consecutive capture indices go to different banks
+  // (bank_of and row_of below).
+  localparam int BANKS         = 6;
+  localparam int BANK_ROWS     = 1024;
+  localparam int CHANNELS      = 1;
+  localparam int CHANNEL_BANKS = 6;
+`else
   localparam int BANKS         = 12;
   localparam int BANK_ROWS     = 512;
   localparam int CHANNELS      = 2;
   localparam int CHANNEL_BANKS = 6;
+`endif
   localparam int TRIG_LATENCY  = 16;
 
   // CAPTURE STATES
@@ -73,5 +83,19 @@ package fmtrig_pkg;
     12'hFFF,       // trig_mask
     13'd0          // post_count
   };
+
+`ifdef FMTRIG_COMPACT
+  // BANK MAP OF THE COMPACT DERIVATIVE
+  // Capture index i (0 to 6,143) lies in pair p = i / 2048, in bank
+  // 2p + (i mod 2) at row (i mod 2048) / 2. Consecutive indices, including
+  // 2,047 to 2,048 and the wrap from 6,143 to 0, are in different banks.
+  function automatic logic [2:0] bank_of(input logic [12:0] index);
+    return {index[12:11], index[0]};
+  endfunction
+
+  function automatic logic [9:0] row_of(input logic [12:0] index);
+    return index[10:1];
+  endfunction
+`endif
 
 endpackage
