@@ -1,6 +1,35 @@
 DESIGN := fmtrig
-OUT ?= build/$(DESIGN)
-RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -exit -no_init
+KLAYOUT ?= klayout
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+# MEMORY CONFIGURATION
+# VARIANT=compact builds the compact derivative: six 1024x32 banks, its own
+# design file, outline and build folders. Without it the released
+# configuration is built, with twelve 512x32 banks.
+VARIANT ?=
+ifeq ($(VARIANT),)
+NAME := $(DESIGN)
+DESIGN_JSON := design.json
+export SRAM_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
+else ifeq ($(VARIANT),compact)
+NAME := $(DESIGN)_compact
+DESIGN_JSON := design_compact.json
+export SRAM_CELL := RM_IHPSG13_1P_1024x32_c2_bm_bist
+export SRAM_READ_CYCLES := 2
+export COMPACT_ROWS := 309
+else
+$(error VARIANT must be empty or compact, not $(VARIANT))
+endif
+export FMTRIG_VARIANT := $(VARIANT)
+
+OUT ?= build/$(NAME)
+RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+export SYNTH_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 
 export OUT
 export RTL_FILES = $(RTL)
@@ -14,14 +43,7 @@ export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export LOOP_REGISTERS ?= *track_loop.estimate_q* *track_loop.drift_q*
 export STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-
-YOSYS ?= yosys
-OPENROAD ?= openroad -exit -no_init
-KLAYOUT ?= klayout
-PYTHON ?= python3
-PYTHON_EXE ?= python3
-SIGNOFF ?= signoff
+export SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 
 MODE_SDC := constraints/func.sdc constraints/shift.sdc
 PLATFORM := flow/platform.tcl $(FLOW_SDC) constraints/func.sdc
@@ -42,7 +64,7 @@ run = mkdir -p $(OUT)/logs $(OUT)/reports && $(1) > $(OUT)/logs/$(2).log 2>&1 ||
 
 # SYNTHESIS
 $(OUT)/hash/synth: $(RTL) flow/synth.tcl FORCE
-	@$(call update_hash,$(RTL))
+	@$(call update_hash,$(RTL)$(if $(SYNTH_DEFINES), defines $(SYNTH_DEFINES)))
 
 $(OUT)/synth.v: $(OUT)/hash/synth
 	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
@@ -58,7 +80,7 @@ $(OUT)/2_1_scan_swap.odb: $(OUT)/hash/scan_swap
 	$(call run,$(OPENROAD) flow/scan_swap.tcl,2_1_scan_swap)
 
 $(OUT)/hash/floorplan: $(OUT)/2_1_scan_swap.odb flow/floorplan.tcl $(PLATFORM) FORCE
-	@$(call update_hash)
+	@$(call update_hash,$(if $(COMPACT_ROWS),rows $(COMPACT_ROWS)))
 
 $(OUT)/2_2_floorplan.odb: $(OUT)/hash/floorplan
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_2_floorplan)
@@ -267,7 +289,7 @@ $(OUT)/reports/floorplan.json: $(OUT)/3_2_scan_stitch.odb flow/report_floorplan.
 	$(call run,$(OPENROAD) flow/report_floorplan.tcl,report_floorplan)
 
 check-floorplan: $(OUT)/reports/floorplan.json
-	$(PYTHON) scripts/check_floorplan.py $<
+	$(PYTHON) scripts/check_floorplan.py $< --variant $(or $(VARIANT),released)
 
 ci-flow: $(patsubst constraints/%.sdc,$(OUT)/reports/check_%.ok,$(MODE_SDC)) check-floorplan
 
@@ -286,9 +308,17 @@ check-floorplan-bad:
 		! grep -q '^FAIL starting utilization 0.5410' $(OUT)/check_floorplan_1_3.log; then \
 		echo "check_floorplan.py did not reject tests/cases/floorplan_1_3 for its utilization alone"; exit 1; \
 	else echo "check_floorplan.py rejected tests/cases/floorplan_1_3 for its utilization as expected"; fi
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_1_3/floorplan.json.gz --variant compact \
+		> $(OUT)/check_floorplan_compact.log; then \
+		echo "check_floorplan.py accepted the released layout as the compact derivative"; exit 1; \
+	elif ! grep -q '^FAIL die 2494.80 x 1247.40 um, the fixed outline is 2381.40 x 1190.70 um' $(OUT)/check_floorplan_compact.log || \
+		! grep -q '^FAIL 12 macros, expected 6' $(OUT)/check_floorplan_compact.log; then \
+		cat $(OUT)/check_floorplan_compact.log; \
+		echo "check_floorplan.py did not reject the released layout for its outline and macro count"; exit 1; \
+	else echo "check_floorplan.py rejected the released layout as the compact derivative, as expected"; fi
 
 signoff-early: $(OUT)/3_2_scan_stitch.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
+	$(SIGNOFF) run signoff/$(NAME).toml --early $<
 
 # AREA BY UNIT
 # A synthesis of the same RTL with the hierarchy kept through mapping, and the
@@ -313,20 +343,24 @@ area-by-unit: $(OUT)/reports/area_by_unit.rst
 	@cat $<
 
 # SIGN-OFF
-# Each layout is signed off in both speed grades, 117.5 MHz (NAME.toml) and
-# 125 MHz (NAME_125.toml), the two runs side by side. The project's own
+# Both memory configurations are built side by side, each with its base and
+# ECO revision, and each layout is signed off in both speed grades, 117.5 MHz
+# (NAME.toml) and 125 MHz (NAME_125.toml), the two runs side by side. The project's own
 # checks of what signoff does not measure run once per layout meanwhile:
 # chains, unknowns after reset, latency, clock tree, top metal and the IR
 # feed points. Every step runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same runs.
 SIGNOFF_FLAGS ?=
-BASE_CONFIGS := $(DESIGN) $(DESIGN)_125
-ECO_CONFIGS := $(DESIGN)_eco $(DESIGN)_125_eco
+BASE_CONFIGS := $(NAME) $(NAME)_125
+ECO_CONFIGS := $(NAME)_eco $(NAME)_125_eco
 
 # Starts one signoff run in the background after $(2) seconds. Its verdict
 # line and exit status land in build/signoff/NAME.log and NAME.status. The
-# 125 MHz run starts five minutes after the other, so that two runs with
+# 125 MHz run starts five minutes after the other, and the compact
+# derivative's runs 150 s after the released ones, so that two runs with
 # --record never rewrite runs/signoff.csv at the same moment.
+SIGNOFF_DELAY ?= 0
+SIGNOFF_DELAY_125 ?= 300
 signoff_start = mkdir -p build/signoff && rm -f build/signoff/$(1).status && \
 	{ sleep $(2); $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
 	echo $$? > build/signoff/$(1).status; } &
@@ -342,13 +376,26 @@ signoff_finish = wait; \
 			failed="$$failed power-breakdown-$$config"; \
 	done
 
-.PHONY: signoff signoff-base signoff-eco power-sources
+.PHONY: signoff signoff-one signoff-base signoff-eco power-sources
 power-sources: $(OUT)/final.odb scripts/power_sources.tcl
 	$(call run,POWER_ODB=$(OUT)/final.odb POWER_TOML=$(OUT)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl,power_sources)
-	@cmp signoff/$(DESIGN)_power.toml $(OUT)/power_sources.toml || \
-		{ echo "signoff/$(DESIGN)_power.toml differs from the routed database's straps"; exit 1; }
+	@cmp signoff/$(NAME)_power.toml $(OUT)/power_sources.toml || \
+		{ echo "signoff/$(NAME)_power.toml differs from the routed database's straps"; exit 1; }
 
 signoff:
+	@mkdir -p build && status=0; \
+	{ $(MAKE) --no-print-directory signoff-one > build/signoff_$(DESIGN).log 2>&1; \
+		echo $$? > build/signoff_$(DESIGN).status; } & \
+	{ $(MAKE) --no-print-directory VARIANT=compact SIGNOFF_DELAY=150 SIGNOFF_DELAY_125=450 signoff-one \
+		> build/signoff_$(DESIGN)_compact.log 2>&1; echo $$? > build/signoff_$(DESIGN)_compact.status; } & \
+	wait; \
+	for name in $(DESIGN) $(DESIGN)_compact; do \
+		tail -40 build/signoff_$$name.log; \
+		[ "$$(cat build/signoff_$$name.status)" = 0 ] || { echo "make signoff: $$name failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-one:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -357,11 +404,13 @@ signoff:
 signoff-base: gds final
 	@failed=""; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(call signoff_start,$(DESIGN),0) $(call signoff_start,$(DESIGN)_125,300) \
+	$(call signoff_start,$(NAME),$(SIGNOFF_DELAY)) $(call signoff_start,$(NAME)_125,$(SIGNOFF_DELAY_125)) \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-layout-bad || failed="$$failed check-layout-bad"; \
-	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb || failed="$$failed scan"; \
-	$(PYTHON) scripts/reset_xcheck.py || failed="$$failed xcheck"; \
+	$(PYTHON) scripts/scan_shift_sim.py $(OUT)/final.odb --work build/checks/scan$(if $(VARIANT),_$(VARIANT)) || \
+		failed="$$failed scan"; \
+	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --work build/checks/xcheck$(if $(VARIANT),_$(VARIANT)) || \
+		failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory eco-base-unchanged || failed="$$failed base-unchanged"; \
 	$(call signoff_finish,$(BASE_CONFIGS),$(OUT)); \
 	if [ -n "$$failed" ]; then echo "make signoff-base: failed:$$failed"; exit 1; fi; \
@@ -369,33 +418,39 @@ signoff-base: gds final
 
 # The ECO revision's own checks call the scripts on its folder directly,
 # since the stage targets with OUT set there would rebuild the base flow.
-ECO_DIR := build/eco_layout
+ECO_DIR = $(ECO_LAYOUT_OUT)
 
 signoff-eco: eco-layout
 	@failed=""; \
 	POWER_ODB=$(ECO_DIR)/final.odb POWER_TOML=$(ECO_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl \
-		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(DESIGN)_power.toml $(ECO_DIR)/power_sources.toml || \
+		> $(ECO_DIR)/logs/power_sources.log 2>&1 && cmp signoff/$(NAME)_power.toml $(ECO_DIR)/power_sources.toml || \
 		failed="$$failed power-sources"; \
-	$(call signoff_start,$(DESIGN)_eco,0) $(call signoff_start,$(DESIGN)_125_eco,300) \
+	$(call signoff_start,$(NAME)_eco,$(SIGNOFF_DELAY)) $(call signoff_start,$(NAME)_125_eco,$(SIGNOFF_DELAY_125)) \
 	$(PYTHON) scripts/check_clock_tree.py --odb $(ECO_DIR)/final.odb --spef '$(ECO_DIR)/final_{corner}.spef' \
 		--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--report $(ECO_DIR)/reports/clock_tree.rpt || failed="$$failed clock-tree"; \
 	$(PYTHON_EXE) scripts/check_top_metal.py $(ECO_DIR)/final.gds || failed="$$failed top-metal"; \
 	$(PYTHON) scripts/changed_layers.py --base $(OUT)/final.def --changed $(ECO_DIR)/final.def \
 		--report $(ECO_DIR)/reports/changed_layers.rpt || failed="$$failed changed-layers"; \
-	$(PYTHON) scripts/scan_shift_sim.py $(ECO_DIR)/final.odb || failed="$$failed scan"; \
-	$(PYTHON) scripts/reset_xcheck.py --design eco/design.json --work build/checks/xcheck_eco || failed="$$failed xcheck"; \
+	$(PYTHON) scripts/scan_shift_sim.py $(ECO_DIR)/final.odb --work build/checks/scan_eco$(if $(VARIANT),_$(VARIANT)) || \
+		failed="$$failed scan"; \
+	$(PYTHON) scripts/reset_xcheck.py --design $(ECO_DESIGN_JSON) --work build/checks/xcheck_eco$(if $(VARIANT),_$(VARIANT)) || \
+		failed="$$failed xcheck"; \
 	$(call signoff_finish,$(ECO_CONFIGS),$(ECO_DIR)); \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: every step passed"
 
 # CONTINUOUS INTEGRATION
 # The model's own tests and the generated cases, the bench and its mutants
-# under signoff, and the flow through global placement with its checks.
+# under signoff, and the flow through global placement with its checks, for
+# both memory configurations.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow check-floorplan-bad signoff-early
+.PHONY: ci ci-model ci-signoff ci-compact
+ci: ci-model ci-signoff ci-flow check-floorplan-bad signoff-early ci-compact
+
+ci-compact:
+	$(MAKE) --no-print-directory VARIANT=compact ci-signoff ci-flow signoff-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_power_breakdown.py tests/test_changed_layers.py tests/test_eco_spares.py
@@ -404,7 +459,7 @@ ci-model:
 	$(MAKE) --no-print-directory -C tests/event_reporter check check-bad check-mutants
 
 ci-signoff:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
+	$(SIGNOFF) run signoff/$(NAME).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci$(if $(VARIANT),_$(VARIANT))
 
 clean:
 	rm -rf $(OUT)

@@ -30,6 +30,21 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional mode: clock gates follow their enables and resets go through their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
+# BANK READS
+# The compact derivative's 1024x32 banks read in 7.25 ns at the slow corner,
+# so each bank output register loads two cycles after the read
+# (SRAM_READ_CYCLES=2 in that configuration's modes). The bank_rule
+# assertions, run in the bench and proved in tests/bank_rule, show that a
+# bank is never accessed in the cycle after its read and that the register
+# loads exactly two cycles after it. The hold check stays on the launch edge.
+if {[info exists ::env(SRAM_READ_CYCLES)] && $::env(SRAM_READ_CYCLES) == 2} {
+  set bank_outputs [get_pins -hierarchical *u_macro/A_DOUT*]
+  set_multicycle_path -setup 2 -through $bank_outputs
+  set_multicycle_path -hold 1 -through $bank_outputs
+} elseif {[info exists ::env(SRAM_READ_CYCLES)] && $::env(SRAM_READ_CYCLES) != 1} {
+  error "constraints/func.sdc: SRAM_READ_CYCLES must be 1 or 2"
+}
+
 # BOUNDARY DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [get_ports {trig_out ring_out* scan_out*}]

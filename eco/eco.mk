@@ -2,12 +2,20 @@
 # The ECO's RTL and bench are the frozen files with the patches in eco/ applied
 # to a copy in build/eco/src. The checkout's own rtl/ and tb/ are never
 # patched, so the base database still builds from them.
-ECO_OUT := build/eco
+ECO_OUT := build/eco$(if $(VARIANT),_$(VARIANT))
 ECO_SRC := $(ECO_OUT)/src
-ECO_FREEZE := 23f3610
+ECO_DESIGN_JSON := eco/$(DESIGN_JSON)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/* tb/*)) design.json
-ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN_JSON)'))['files']))")
+
+# The base RTL of each configuration was frozen with its first routed
+# database: the released one at 23f3610, the compact derivative at 599d680.
+ifeq ($(VARIANT),compact)
+ECO_FREEZE := 599d680
+else
+ECO_FREEZE := 23f3610
+endif
 PATCH ?= patch
 
 .PHONY: eco-src eco-synth eco-base-unchanged
@@ -39,24 +47,32 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory synth OUT=$(ECO_OUT) RTL="$(ECO_RTL)"
 
 # BASE UNCHANGED
-# The base RTL must match the freeze commit with no file added, and the base
-# netlist, where one is built, must equal a fresh synthesis of the checkout.
-# ECO_BASE_NETLIST can point at another netlist to compare.
-ECO_BASE_NETLIST ?= build/$(DESIGN)/synth.v
+# The rtl/ files are shared by both memory configurations, so a change for
+# one of them may leave the other's netlist as it was. The design file's RTL
+# list and defines must be those of the freeze commit, and a synthesis of the
+# freeze commit's rtl/ must equal a fresh synthesis of the checkout, both
+# with the checkout's flow. The base netlist, where one is built, must equal
+# that fresh synthesis too. ECO_BASE_NETLIST can point at another netlist.
+ECO_BASE_NETLIST ?= build/$(NAME)/synth.v
 ECO_BASE_CHECK := $(ECO_OUT)/base_check
+ECO_FREEZE_CHECK := $(ECO_OUT)/freeze_check
 
 eco-base-unchanged:
-	@if ! git diff --quiet $(ECO_FREEZE) -- rtl; then \
-		git diff --stat $(ECO_FREEZE) -- rtl; \
-		echo "eco-base-unchanged: rtl/ differs from $(ECO_FREEZE)"; exit 1; fi
-	@if [ -n "$$(git status --porcelain --untracked-files=all -- rtl)" ]; then \
-		git status --short --untracked-files=all -- rtl; \
-		echo "eco-base-unchanged: files in rtl/ that $(ECO_FREEZE) does not have"; exit 1; fi
-	@git show $(ECO_FREEZE):design.json | $(PYTHON) -c "import json, sys; \
-		frozen = json.load(sys.stdin); now = json.load(open('design.json')); \
-		sys.exit(0 if [frozen[key] for key in ('top', 'files')] == [now[key] for key in ('top', 'files')] else 1)" || \
-		{ echo "eco-base-unchanged: the RTL list in design.json differs from $(ECO_FREEZE)"; exit 1; }
-	@echo "eco-base-unchanged: rtl/ and the RTL list in design.json are those of $(ECO_FREEZE)"
+	@git show $(ECO_FREEZE):$(DESIGN_JSON) | $(PYTHON) -c "import json, sys; \
+		frozen = json.load(sys.stdin); now = json.load(open('$(DESIGN_JSON)')); \
+		keys = ('top', 'files', 'defines'); \
+		sys.exit(0 if [frozen.get(key) for key in keys] == [now.get(key) for key in keys] else 1)" || \
+		{ echo "eco-base-unchanged: the RTL list or defines in $(DESIGN_JSON) differ from $(ECO_FREEZE)"; exit 1; }
+	@rm -rf $(ECO_FREEZE_CHECK) && mkdir -p $(ECO_FREEZE_CHECK)/src && \
+		git archive $(ECO_FREEZE) rtl | tar -x -C $(ECO_FREEZE_CHECK)/src
+	@$(MAKE) --no-print-directory synth OUT=$(ECO_BASE_CHECK)
+	@$(MAKE) --no-print-directory synth OUT=$(ECO_FREEZE_CHECK) RTL="$(addprefix $(ECO_FREEZE_CHECK)/src/,$(RTL))"
+	@frozen=$$(sha256sum < $(ECO_FREEZE_CHECK)/synth.v) && fresh=$$(sha256sum < $(ECO_BASE_CHECK)/synth.v) && \
+		if [ "$$frozen" = "$$fresh" ]; then \
+			echo "eco-base-unchanged: the rtl/ of $(ECO_FREEZE) and of the checkout synthesize alike ($${fresh%% *})"; \
+		else \
+			echo "eco-base-unchanged: the rtl/ of $(ECO_FREEZE) synthesizes to another netlist than the checkout's"; exit 1; \
+		fi
 	@if [ -f $(ECO_BASE_NETLIST) ]; then \
 		$(MAKE) --no-print-directory synth OUT=$(ECO_BASE_CHECK) && \
 		base=$$(sha256sum < $(ECO_BASE_NETLIST)) && fresh=$$(sha256sum < $(ECO_BASE_CHECK)/synth.v) && \

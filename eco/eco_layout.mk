@@ -4,9 +4,9 @@
 # with OUT set to the ECO folder. That make is told to take
 # the patched database as built (-o), since the chain of stage hashes would
 # otherwise rebuild every earlier stage there from the base RTL.
-ECO_LAYOUT_OUT ?= build/eco_layout
-ECO_LAYOUT_BASE ?= build/$(DESIGN)
-ECO_LAYOUT_NETLIST ?= build/eco/synth.v
+ECO_LAYOUT_OUT ?= build/eco_layout$(if $(VARIANT),_$(VARIANT))
+ECO_LAYOUT_BASE ?= build/$(NAME)
+ECO_LAYOUT_NETLIST ?= $(ECO_OUT)/synth.v
 ECO_LAYOUT_GOALS ?= $(ECO_LAYOUT_OUT)/final.odb $(ECO_LAYOUT_OUT)/final.gds final
 ECO_LIBERTY := read_liberty -lib $(STDCELL_SLOW_LIB); read_liberty -lib $(SRAM_SLOW_LIB)
 
@@ -76,7 +76,7 @@ views-eco: eco-layout
 # The ECO netlist comes from the ECO revision's synthesis. Only the top make
 # has this rule: the synthesis make runs with OUT=build/eco, where the rule
 # would call itself.
-ifeq ($(OUT),build/$(DESIGN))
+ifeq ($(OUT),build/$(NAME))
 $(ECO_LAYOUT_NETLIST): eco-synth
 endif
 

@@ -1,27 +1,9 @@
 # CLOCK BALANCE
-# The tree builder balances its branches on its own estimates. In the first
-# routed build of release 1.4 (runs/area_1_4.rst) the level-1 branch
-# clkbuf_1_0_1_clk_regs reached its 1,113 registers between 1.90 and 2.02 ns
-# at the slow corner, while the latest register of clk was at 2.68 ns, and
-# the own clock tree check read 0.844 ns of skew against 0.6 (0.717 among the
-# registers alone). On the extracted layout, a branch whose earliest sink
-# arrives more than 0.45 ns before the latest sink of its clock, and whose
-# own latest sink leaves room to move it by all that it needs (less 0.05 ns,
-# short of 0.25 ns before the latest), gets sg13g2_buf_4 at its input, one
-# at a time, until its earliest sink is within 0.45 ns of the latest or its
-# latest sink comes within 0.3 ns of it, four at most. A branch without that
-# room is left to its own branches: moved for only part of what it needed,
-# one branch of trial w4 kept the SRAM of bank 0 as the earliest sink, and
-# the skew at 0.660 ns. Only the highest such branches move, in one round:
-# the new buffers' wires have no parasitics until they are routed, so the
-# arrivals read after a move are short, and a second round in trial w3 moved
-# the reporter's slot 5 registers from the earliest sinks to the latest, at
-# 2.84 ns. The new nets are routed here, and the hold fix then works on this
-# stage's own extraction: in trial w2, which balanced inside the hold fix on
-# unrouted buffer wires, the SRAM data inputs behind a moved tap ended
-# 0.08 ns short of hold at the slow corner. In trial w6 the stage put 72
-# buffers on 32 branches and the skew of clk came to 0.493 ns at the slow
-# corner.
+# A branch whose earliest sink arrives more than 0.45 ns before the latest
+# sink of its clock gets sg13g2_buf_4 at its input, up to four, if its own
+# latest sink leaves room for the whole move. Only the highest such branches
+# move, in one round, since the new wires read short until they are routed.
+# The hold fix works on this stage's own extraction afterwards.
 set corners {slow}
 source flow/platform.tcl
 read_db $::env(OUT)/5_3_post_route.odb

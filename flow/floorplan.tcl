@@ -12,9 +12,12 @@ set row_height 3.78
 # the SRAMs filled 53% of the core, on a 2:1 die long east-west, which gave
 # 324 rows. It is fixed since, so a later netlist keeps the outline and only
 # the utilization it reports changes. The margins keep the pins clear of the
-# rows and put the core's corner on the site and row grid.
+# rows and put the core's corner on the site and row grid. The compact
+# derivative's outline is the smallest that left 8,000 um2 of cells below
+# 53% for its first netlist.
+set compact [expr {[info exists ::env(FMTRIG_VARIANT)] && $::env(FMTRIG_VARIANT) eq "compact"}]
 set target_utilization 0.53
-set rows 324
+set rows [expr {$compact ? $::env(COMPACT_ROWS) : 324}]
 set margin_x 10.08
 set margin_y 11.34
 set cell_area 0.0
@@ -65,7 +68,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # SRAM FIELD
 # Three columns by four rows against the east strip. The outer rows sit on the
 # core's north and south edges and the middle pair stands back to back, so
-# every pin edge faces one of the two horizontal channels.
+# every pin edge faces one of the two horizontal channels. The compact
+# derivative has two rows on the north and south edges around one channel.
 set east_strip 80.0
 set column_gap 30.0
 set back_gap 10.0
@@ -81,30 +85,41 @@ proc snap {value pitch} {
 set field_x0 [expr {$core_x1 - $east_strip - 3 * $macro_width - 2 * $column_gap}]
 set field_x0 [expr {$core_x0 + [snap [expr {$field_x0 - $core_x0}] $site_width]}]
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
-set row_y [list \
-    $core_y0 \
-    [snap [expr {$core_middle - $back_gap / 2 - $macro_height}] 0.01] \
-    [snap [expr {$core_middle + $back_gap / 2}] 0.01] \
-    [expr {$core_y1 - $macro_height}]]
-set row_orient {MX R0 MX R0}
+if {$compact} {
+    set row_y [list $core_y0 [expr {$core_y1 - $macro_height}]]
+    set row_orient {MX R0}
+} else {
+    set row_y [list \
+        $core_y0 \
+        [snap [expr {$core_middle - $back_gap / 2 - $macro_height}] 0.01] \
+        [snap [expr {$core_middle + $back_gap / 2}] 0.01] \
+        [expr {$core_y1 - $macro_height}]]
+    set row_orient {MX R0 MX R0}
+}
 
 # Banks are assigned in instance-name order, west to east and south to north.
+# In the compact derivative, pair p takes column p, its even bank in the south
+# row and its odd bank in the north row.
 set named {}
 foreach inst $macros { lappend named [list [$inst getName] $inst] }
 set macros {}
 foreach entry [lsort -dictionary -index 0 $named] { lappend macros [lindex $entry 1] }
-if {[llength $macros] != 12} { error "floorplan: expected 12 SRAMs, found [llength $macros]" }
+if {[llength $macros] != [expr {$compact ? 6 : 12}]} { error "floorplan: found [llength $macros] SRAMs" }
 set index 0
-foreach row {0 1 2 3} {
-    foreach column {0 1 2} {
-        set inst [lindex $macros $index]
-        set x [expr {$field_x0 + $column * ($macro_width + $column_gap)}]
-        set y [lindex $row_y $row]
-        place_macro -macro_name [$inst getName] -location [list $x $y] \
-            -orientation [lindex $row_orient $row] -exact
-        $inst setPlacementStatus FIRM
-        incr index
+foreach inst $macros {
+    if {$compact} {
+        set column [expr {$index / 2}]
+        set row [expr {$index % 2}]
+    } else {
+        set column [expr {$index % 3}]
+        set row [expr {$index / 3}]
     }
+    set x [expr {$field_x0 + $column * ($macro_width + $column_gap)}]
+    set y [lindex $row_y $row]
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+        -orientation [lindex $row_orient $row] -exact
+    $inst setPlacementStatus FIRM
+    incr index
 }
 
 # ROWS AROUND THE MACROS
@@ -112,14 +127,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL MOUTHS
 # Routes between the channels pass through the gaps between columns. Soft
-# blockages in front of each gap keep global placement from packing logic there.
+# blockages in front of each gap keep global placement from packing logic
+# there. The compact derivative's one channel has no such routes.
 set mouth_depth 50.0
-set channel_edges [list \
-    [list [expr {$core_y0 + $macro_height}] 1] \
-    [list [expr {[lindex $row_y 1]}] -1] \
-    [list [expr {[lindex $row_y 2] + $macro_height}] 1] \
-    [list [lindex $row_y 3] -1]]
-foreach column {1 2} {
+if {!$compact} {
+    set channel_edges [list \
+        [list [expr {$core_y0 + $macro_height}] 1] \
+        [list [expr {[lindex $row_y 1]}] -1] \
+        [list [expr {[lindex $row_y 2] + $macro_height}] 1] \
+        [list [lindex $row_y 3] -1]]
+}
+foreach column [expr {$compact ? {} : {1 2}}] {
     set gap_x1 [expr {$field_x0 + $column * ($macro_width + $column_gap)}]
     set gap_x0 [expr {$gap_x1 - $column_gap}]
     foreach edge $channel_edges {
@@ -188,9 +206,16 @@ lappend ring_pins {*}[lsearch -all -inline -not [port_names ring_out*] ring_out_
 place_edge_pins $ring_pins north [centred_start $ring_pins [expr {$die_width * 0.25}] $pin_pitch_v 0.48] $pin_pitch_v
 
 # East edge: readout facing the north channel, trigger at mid height, event
-# records facing the south channel beside the event reporter
-set channel_south [expr {([lindex $row_y 0] + $macro_height + [lindex $row_y 1]) / 2}]
-set channel_north [expr {([lindex $row_y 2] + $macro_height + [lindex $row_y 3]) / 2}]
+# records facing the south channel beside the event reporter. The compact
+# derivative has them in the north and south halves of its one channel.
+if {$compact} {
+    set channel_height [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}]
+    set channel_south [expr {$core_middle - $channel_height / 4}]
+    set channel_north [expr {$core_middle + $channel_height / 4}]
+} else {
+    set channel_south [expr {([lindex $row_y 0] + $macro_height + [lindex $row_y 1]) / 2}]
+    set channel_north [expr {([lindex $row_y 2] + $macro_height + [lindex $row_y 3]) / 2}]
+}
 set readout_pins [port_names {rd_valid rd_last rd_ready rd_data*}]
 place_edge_pins $readout_pins east [centred_start $readout_pins $channel_north $pin_pitch_h 0.42] $pin_pitch_h
 place_edge_pins trig_out east [snap $core_middle 0.42] $pin_pitch_h

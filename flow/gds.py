@@ -6,7 +6,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
-sram_cell = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+sram_cell = os.environ.get("SRAM_CELL", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 design = "fmtrig"
 
 # The SRAM's GDS leaves a few bit-cell placeholders empty on purpose.

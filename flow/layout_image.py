@@ -4,7 +4,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
-                        "RM_IHPSG13_1P_512x32_c2_bm_bist.lef")
+                        os.environ.get("SRAM_CELL", "RM_IHPSG13_1P_512x32_c2_bm_bist") + ".lef")
 
 # LAYOUT FROM DEF
 # Cells are drawn as their LEF outlines and pins, mapped to the kit's GDS

@@ -2,7 +2,8 @@ set_thread_count 8
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_cell RM_IHPSG13_1P_512x32_c2_bm_bist
+# The Makefile names the configuration's SRAM, 1024x32 in the compact derivative
+set sram_cell [expr {[info exists ::env(SRAM_CELL)] ? $::env(SRAM_CELL) : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
 
 # CORNERS
 # Stages repair at slow and fast. A script that sets corners before sourcing

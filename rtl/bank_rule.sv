@@ -1,8 +1,4 @@
-// Bank access rule of the compact derivative, as assertions. A bank read is
-// never followed by an access of the same bank in the next cycle, and each
-// bank output register loads exactly two cycles after its bank's read, so
-// A_DOUT holds from the read until the load and the SDC's two-cycle paths
-// from A_DOUT are safe. The history registers feed only the assertions.
+// Bank access rule of the compact derivative's two-cycle reads.
 module bank_rule
   import fmtrig_pkg::*;
 (
@@ -32,7 +28,11 @@ module bank_rule
     end
   end
 
-  // Scan shift moves every register, so the rule holds in functional mode.
+  // RULE
+  // A_DOUT must hold from a bank's read until its output register loads two
+  // cycles later, which the SDC's multicycle paths assume. The history
+  // registers feed only these assertions. Scan shift moves every register,
+  // so the rule is checked in functional mode only.
   always_ff @(posedge clk) begin
     if (rst_n && !test_mode) begin
       assert ((read_q & bank_enable) == '0)

@@ -1,6 +1,4 @@
 // Capture write control with the sample delay and the bank pin registers.
-// The compact derivative (FMTRIG_COMPACT) keeps the write index as one
-// capture index and takes bank and row from it by the bank map.
 module capture_ctrl
   import fmtrig_pkg::*;
 (
@@ -135,6 +133,8 @@ module capture_ctrl
   end
 
   // WRITE INDEX
+  // The compact derivative keeps one capture index and takes the bank and
+  // row from it by the bank map.
 `ifdef FMTRIG_COMPACT
   always_comb begin
     index_d = index_q;

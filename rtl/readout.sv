@@ -1,9 +1,4 @@
 // Capture readout from the banks through the output buffer.
-// In the compact derivative (FMTRIG_COMPACT) a bank read takes two cycles:
-// the read index walks the capture indices, whose bank map never puts two
-// consecutive reads in one bank, and each bank output register loads two
-// cycles after its read. The pipeline is one stage longer and the buffer
-// one word deeper.
 module readout
   import fmtrig_pkg::*;
 (
@@ -145,8 +140,9 @@ module readout
 
   // READ PIPELINE TAGS
 `ifdef FMTRIG_COMPACT
-  // access: the read is at the bank's pins; wait: the bank reads; load: its
-  // output register loads at the end of the cycle.
+  // A compact bank read takes two cycles (wait, then load), which the bank
+  // map allows because consecutive reads never go to one bank. The buffer is
+  // one word deeper for the longer credit loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid_q <= 1'b0;

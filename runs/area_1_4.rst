@@ -272,6 +272,15 @@ w6) passed the timing group and the frozen, equiv, crossings and antenna
 checks under ``fmtrig_125_eco`` (setup +0.265 ns) and the timing group
 under ``fmtrig_eco`` (+0.775 ns) before the clean run was started.
 
+In w1 the level-1 branch ``clkbuf_1_0_1_clk_regs`` reached its 1,113
+registers between 1.90 and 2.02 ns at the slow corner, while the latest
+register of clk was at 2.68 ns (0.717 ns of skew among the registers
+alone). The rule that w6 settled on, and that the stage keeps: a branch
+moves only if its own latest sink leaves room for all that it needs (less
+0.05 ns, and short of 0.25 ns before the latest sink); buffers go in one at
+a time until its earliest sink is within 0.45 ns of the latest or its
+latest sink comes within 0.3 ns of it, four at most.
+
 Layout area
 -----------
 

@@ -10,15 +10,18 @@ import sys
 # The outline was fixed at the 1.0 freeze for 53% starting utilization, and
 # the die area goal holds it, so the check has no lower bound: a smaller
 # netlist in the same outline is no fault. Above 53.0% fails (the release 1.3
-# netlist started at 54.1%).
+# netlist started at 54.1%). The compact derivative's outline was fixed at its
+# first netlist in the same way.
 MAX_UTILIZATION = 0.530
-MACRO_COUNT = 12
+VARIANTS = {
+    "released": {"die": (2494.80, 1247.40), "macros": 12, "rows": 4, "soft_blockages": 8},
+    "compact": {"die": (2381.40, 1190.70), "macros": 6, "rows": 2, "soft_blockages": 0},
+}
 COLUMN_GAP = 30.0
 BACK_GAP = 10.0
 EAST_STRIP = 80.0
 HALO = 20.0
 MIN_CHANNEL = 150.0
-SOFT_BLOCKAGES = 8
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
 SUPPLY_PINS = {"VDD", "VSS"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -49,7 +52,7 @@ def grown(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
-def check_outline(report, check):
+def check_outline(report, check, variant):
     start = report["start"]
     utilization = (start["cell_area_um2"] + start["macro_area_um2"]) / start["core_area_um2"]
     check.expect(utilization <= MAX_UTILIZATION,
@@ -59,19 +62,24 @@ def check_outline(report, check):
     x0, y0, x1, y1 = report["die"]
     width, height = x1 - x0, y1 - y0
     check.expect(abs(width / height - 2.0) < 0.001, f"die {width:.2f} x {height:.2f} um is not 2:1 east-west")
+    fixed_width, fixed_height = VARIANTS[variant]["die"]
+    check.expect(abs(width - fixed_width) < TOLERANCE and abs(height - fixed_height) < TOLERANCE,
+                 f"die {width:.2f} x {height:.2f} um, the fixed outline is {fixed_width:.2f} x {fixed_height:.2f} um")
 
 
-def check_macros(report, check):
+def check_macros(report, check, variant):
     macros = report["macros"]
     core = report["core"]
-    check.expect(len(macros) == MACRO_COUNT, f"{len(macros)} macros, expected {MACRO_COUNT}")
-    if len(macros) != MACRO_COUNT:
+    count = VARIANTS[variant]["macros"]
+    row_count = VARIANTS[variant]["rows"]
+    check.expect(len(macros) == count, f"{len(macros)} macros, expected {count}")
+    if len(macros) != count:
         return
     rows = sorted({round(m["box"][1], 2) for m in macros})
     columns = sorted({round(m["box"][0], 2) for m in macros})
-    check.expect(len(rows) == 4 and len(columns) == 3,
-                 f"macros stand in {len(columns)} columns and {len(rows)} rows, expected 3 by 4")
-    if len(rows) != 4 or len(columns) != 3:
+    check.expect(len(rows) == row_count and len(columns) == 3,
+                 f"macros stand in {len(columns)} columns and {len(rows)} rows, expected 3 by {row_count}")
+    if len(rows) != row_count or len(columns) != 3:
         return
     width = macros[0]["box"][2] - macros[0]["box"][0]
     height = macros[0]["box"][3] - macros[0]["box"][1]
@@ -81,13 +89,24 @@ def check_macros(report, check):
     check.expect(abs(core[2] - (columns[-1] + width) - EAST_STRIP) < 1.0,
                  f"east strip is {core[2] - columns[-1] - width:.2f} um, expected {EAST_STRIP}")
 
-    expected = {rows[0]: "MX", rows[1]: "R0", rows[2]: "MX", rows[3]: "R0"}
+    expected = {row: ("MX", "R0")[index % 2] for index, row in enumerate(rows)}
     for macro in macros:
         row = round(macro["box"][1], 2)
         check.expect(macro["orient"] == expected[row],
                      f"{macro['name']} is {macro['orient']} in the row at y {row}, expected {expected[row]}")
     check.expect(abs(rows[0] - core[1]) < TOLERANCE, "south row is not on the core's south edge")
-    check.expect(abs(rows[3] + height - core[3]) < TOLERANCE, "north row is not on the core's north edge")
+    check.expect(abs(rows[-1] + height - core[3]) < TOLERANCE, "north row is not on the core's north edge")
+    if variant == "compact":
+        # Pair p: banks 2p (south) and 2p + 1 (north) in column p
+        for macro in macros:
+            bank = int(re.search(r"g_bank\\?\[(\d+)\\?\]", macro["name"]).group(1))
+            column = columns.index(round(macro["box"][0], 2))
+            row = rows.index(round(macro["box"][1], 2))
+            check.expect((column, row) == (bank // 2, bank % 2),
+                         f"{macro['name']} in column {column} and row {row}, expected {bank // 2} and {bank % 2}")
+        channel = rows[1] - rows[0] - height
+        check.expect(channel >= 2 * MIN_CHANNEL, f"the channel is {channel:.1f} um, expected at least {2 * MIN_CHANNEL}")
+        return
     check.expect(abs(rows[2] - rows[1] - height - BACK_GAP) < TOLERANCE,
                  f"middle rows are {rows[2] - rows[1] - height:.2f} um apart, expected {BACK_GAP}")
     south_channel = rows[1] - rows[0] - height
@@ -96,13 +115,14 @@ def check_macros(report, check):
                  f"channels are {south_channel:.1f} and {north_channel:.1f} um, expected equal and at least {MIN_CHANNEL}")
 
 
-def check_keepouts(report, check):
+def check_keepouts(report, check, variant):
     macros = report["macros"]
     crowded = [m["name"] for m in macros
                if any(overlaps(grown(m["box"], HALO - TOLERANCE), row) for row in report["rows"])]
     check.expect(not crowded, f"rows inside the {HALO} um halo of {', '.join(crowded[:4])}")
-    check.expect(len(report["soft_blockages"]) == SOFT_BLOCKAGES,
-                 f"{len(report['soft_blockages'])} soft blockages at the channel mouths, expected {SOFT_BLOCKAGES}")
+    blockages = VARIANTS[variant]["soft_blockages"]
+    check.expect(len(report["soft_blockages"]) == blockages,
+                 f"{len(report['soft_blockages'])} soft blockages at the channel mouths, expected {blockages}")
 
 
 def edge_of(box, die):
@@ -113,7 +133,7 @@ def edge_of(box, die):
     return min(distances, key=distances.get), centre_x, centre_y
 
 
-def check_pins(report, check):
+def check_pins(report, check, variant):
     die = report["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     groups = [
@@ -147,7 +167,7 @@ def check_pins(report, check):
         check.expect(abs(middle - (die[1] + height / 2)) < 0.05 * height, "I/Q pins are not centred on the west edge")
 
 
-def check_layers(report, check):
+def check_layers(report, check, variant):
     low, high = report["signal_layers"]
     check.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
                  f"signal routing {low} to {high} leaves Metal1 to Metal5")
@@ -156,7 +176,7 @@ def check_layers(report, check):
     check.expect(not extra, f"supply shapes on {', '.join(sorted(extra))}")
 
 
-def check_chains(report, check):
+def check_chains(report, check, variant):
     chains = report["chains"]
     check.expect(len(chains) == CHAINS, f"{len(chains)} scan chains, expected {CHAINS}")
     stitched = 0
@@ -185,6 +205,8 @@ def check_chains(report, check):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="floorplan.json from flow/report_floorplan.tcl")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="released",
+                        help="memory configuration whose outline and macro field apply")
     arguments = parser.parse_args()
     opener = gzip.open if arguments.report.endswith(".gz") else open
     with opener(arguments.report, "rt") as handle:
@@ -192,11 +214,12 @@ def main():
 
     check = Checker()
     for step in (check_outline, check_macros, check_keepouts, check_pins, check_layers, check_chains):
-        step(report, check)
+        step(report, check, arguments.variant)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
-    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed ({arguments.report})")
+    print(f"check_floorplan: {check.passed} passed, {len(check.failures)} failed "
+          f"({arguments.report}, {arguments.variant} configuration)")
     return 1 if check.failures else 0
 
 

@@ -11,7 +11,7 @@ from pathlib import Path
 SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
 MODELS = [
     Path("tests/xcheck/sg13g2_slgcp_1.v"),
-    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    SRAM / (os.environ.get("SRAM_CELL", "RM_IHPSG13_1P_512x32_c2_bm_bist") + ".v"),
     SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 HARNESS = Path("tests/xcheck/reset_xcheck_tb.sv")

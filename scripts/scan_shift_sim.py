@@ -10,7 +10,7 @@ from pathlib import Path
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 STDCELL_LIB = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_MODELS = [
-    PDK / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    PDK / "sg13g2_sram" / "verilog" / (os.environ.get("SRAM_CELL", "RM_IHPSG13_1P_512x32_c2_bm_bist") + ".v"),
     PDK / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 CLOCK_GATE_MODEL = Path("tests/xcheck/sg13g2_slgcp_1.v")
