@@ -47,6 +47,12 @@ place at a rising edge of ``clk`` at which valid and ready are both high.
 Once valid is high it stays high, with the same data, until the transfer.
 Ready may be held low for any time without loss.
 
+Readout of a capture starts when the capture state becomes DONE (with
+POST = 0, in the cycle after ``trig_out`` carries the trigger that ends the
+capture). Counting the first cycle in DONE as cycle 0, ``rd_valid`` first
+rises in cycle 6. While ``rd_ready`` is high the words then follow one per
+cycle.
+
 Event record
 ------------
 
@@ -194,3 +200,42 @@ buffer or transfer.
   ring reset alone changes the committed set only by completing a COMMIT
   already under way, and a COMMIT or SNAPSHOT that meets a sample reset is
   performed after that reset.
+
+Compact derivative
+------------------
+
+The compact derivative of release 1.5 is ``fmtrig`` built with six
+1024x32 SRAMs in place of twelve 512x32 (specification, compact memory
+configuration). Its ports, registers, ring packet and event record are
+those above, and so are the reset behaviour, the trigger latency
+(16 cycles) and the readout's order, data, ``rd_last`` and throughput. A
+chip sees these differences:
+
+* The read pipeline is one cycle longer, so ``rd_valid`` first rises in
+  cycle 7 after DONE instead of cycle 6, counted as above. From the first
+  word on the stream is as in the released block.
+* Every bank read takes two cycles inside the block. No port, register
+  or handshake changes with it. CAP_INDEX shows the same linear capture
+  index, although a given word sits in another bank and row.
+* The block's own SDC times the paths from the SRAM outputs to the bank
+  output registers over two cycles (multicycle 2, hold 1). A chip that
+  times the block flat, from its netlist and SPEF, must take that SDC,
+  since those paths fail in one cycle at 8.0 ns.
+* The die is 2,381.40 x 1,190.70 um (2.836 mm2) instead of
+  2,494.80 x 1,247.40 um. The pins are on the same edges by the same
+  rules, so their coordinates move with the outline. On the east edge the
+  readout pins are in the north half and the event pins in the south half
+  of the mouth of the one channel between the SRAM rows, and ``trig_out``
+  is at mid height.
+* The hand-off views are built with ``make VARIANT=compact`` into a folder
+  of their own (``build/fmtrig_compact/views``). The cell is named
+  ``fmtrig`` in both configurations, so a chip reads the views of the one
+  it takes and never both.
+* The scan chains are the same eight with the same ports, but they are
+  stitched on the derivative's own netlist, so their lengths and the
+  patterns differ.
+
+The derivative is signed off as ``fmtrig_compact`` and
+``fmtrig_compact_eco`` at 8.51 ns, and as ``fmtrig_compact_125`` and
+``fmtrig_compact_125_eco`` at 8.0 ns. The ECO revision adds HOP_HOLD in
+LOOP_CTRL bits 7 to 3 exactly as in the released block.

@@ -10,6 +10,9 @@ units on the result. A trigger pulses ``trig_out``, reports a 64-bit event
 record and stops a 6,144-sample pre-trigger capture, which is then read out.
 Configuration arrives over an 8-bit register ring on its own 25 MHz clock.
 The block is hardened once in IHP SG13G2 and placed twice on the ASIC.
+From release 1.5 the same design can also be built as a compact
+derivative, which holds the capture in six larger SRAMs in a smaller
+outline (see Compact memory configuration and Compact derivative outline).
 
 Ports, registers and the ring packet are specified in the interface
 specification (``interface.rst``). This document gives the function, the
@@ -252,7 +255,9 @@ The capture buffer is a ring of 6,144 words in twelve 512-word banks. Word
 index w is in bank w / 512 at row w mod 512. A word is {I, Q} of one
 sample. The capture write stream is the S0 sample delayed by 16 cycles, so
 a sample is written in the cycle in which its own trigger decision is at
-S16. Only the addressed bank is enabled.
+S16. Only the addressed bank is enabled. The compact derivative maps the
+same word indices onto six banks of 1,024 words (see Compact memory
+configuration).
 
 ``capture_ctrl`` runs these states, taken in sample order over valid
 samples (P is the committed POST, clamped to 6,143):
@@ -284,11 +289,98 @@ which ``rd_valid`` and ``rd_ready`` are both high. When the last word
 leaves, the capture returns to IDLE.
 
 Reads are issued against credits into an 8-entry output buffer beside the
-port, so no word is lost while ``rd_ready`` is low. A read issued in cycle
-c reaches the buffer in cycle c + 4 (bank read, bank output register, bank
-select register, buffer). With ``rd_ready`` held high the stream carries
-one word per cycle, and the first word is valid at most 8 cycles after
-DONE is entered.
+port (the head register and seven words), so no word is lost while
+``rd_ready`` is low. A read issued in cycle c is at the bank's pins in
+cycle c + 1, and the macro takes it at the end of that cycle. The bank
+output register loads at the end of cycle c + 2, the bank select register
+at the end of c + 3, and the word is written into the buffer at the end of
+c + 4. With the buffer empty it is on ``rd_data`` in cycle c + 5. The first
+read is issued in the cycle after DONE is entered, so ``rd_valid`` first
+rises 6 cycles after the first cycle in DONE. With ``rd_ready`` held high
+the stream then carries one word per cycle.
+
+Compact memory configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 1.5) is this design built with another
+memory configuration. It has the same function, ports, registers,
+revisions (base and hop hold) and speed grades, and holds the 6,144
+capture words in six 1024x32 single-port SRAMs
+(``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 416.64 x 336.46 um) behind the
+``sram_1024x32`` wrapper, which ties BIST off and ``A_DLY`` to 1 as
+``sram_512x32`` does. The design files ``design_compact.json`` and
+``design_compact_125.json`` define ``FMTRIG_COMPACT``, which selects the
+configuration in ``fmtrig_pkg``, ``capture_ctrl``, ``readout`` and
+``fmtrig``, and add ``sram_1024x32`` and ``bank_rule``. The top module
+stays ``fmtrig``, so the testbench, coverage and mutants run on the
+derivative's RTL. It is built with ``make VARIANT=compact``.
+
+=====================  ==================================  ==============================================
+item                   released                            compact derivative
+=====================  ==================================  ==============================================
+design files           ``design.json``,                    ``design_compact.json``,
+                       ``design_125.json``                 ``design_compact_125.json``
+SRAMs                  12 x 512x32                         6 x 1024x32
+bank of index i        i / 512                             2p + (i mod 2), with pair p = i / 2048
+row of index i         i mod 512                           (i mod 2048) / 2
+bank read              one cycle                           two cycles
+output buffer          8 words (head and 7)                9 words (head and 8)
+read credits           8                                   9
+sign-off, 8.51 ns      ``fmtrig``, ``fmtrig_eco``          ``fmtrig_compact``, ``fmtrig_compact_eco``
+sign-off, 8.0 ns       ``fmtrig_125``, ``fmtrig_125_eco``  ``fmtrig_compact_125``, ``fmtrig_compact_125_eco``
+=====================  ==================================  ==============================================
+
+In the derivative the write index and the read index are each a 13-bit
+capture index i (0 to 6,143), from which bank and row are decoded into the
+bank pin registers. CAP_INDEX shows the same linear index in both
+configurations (bank x 512 + row in the released one). In the derivative
+consecutive indices are always in different banks, including
+2,047 to 2,048 and the wrap from 6,143 to 0. Capture and readout each step
+through the indices in order, at most one a cycle, so a bank is accessed
+at most every other cycle whatever the pattern of ``iq_valid`` or
+``rd_ready``.
+
+The 1024x32 macro reads in 7.25 ns at the slow corner, against 6.38 ns
+for the 512x32 (both at the lightest slew and load of their Liberty
+tables). Read in one cycle as in the released configuration, the bank
+output register would keep about +0.04 ns of setup slack at 8.51 ns and
+-0.47 ns at 8.0 ns. Every bank read therefore takes two cycles: the
+output register loads at the second edge after the one at which the macro
+takes the read. ``A_DOUT`` holds in between, because the bank is not
+accessed in the next cycle. The read pipeline is one stage longer:
+
+=======  ===================================  =====================================
+cycle    released                             compact derivative
+=======  ===================================  =====================================
+c        read issued                          read issued
+c + 1    at the pins, macro reads at the end  at the pins, macro reads at the end
+c + 2    bank read, output register loads     bank read, first cycle
+         at the end
+c + 3    bank select register loads           bank read, second cycle, output
+                                              register loads at the end
+c + 4    word written into the buffer         bank select register loads
+c + 5    word on ``rd_data``                  word written into the buffer
+c + 6                                         word on ``rd_data``
+=======  ===================================  =====================================
+
+The buffer holds nine words and the credits are nine, so the stream still
+carries one word per cycle whenever ``rd_ready`` is high and loses nothing
+while it is low. ``rd_valid`` first rises 7 cycles after the first cycle in
+DONE, one cycle later than in the released configuration. Readout order,
+data, ``rd_last``, throughput and the trigger latency (16 cycles) are
+unchanged.
+
+``bank_rule`` states the access rule as assertions on the bank pin
+registers and the output register loads:
+
+* A bank read is never followed by an access (read or write) of the same
+  bank in the next cycle.
+* Each bank output register loads exactly two cycles after its bank's
+  read, and at no other time.
+
+They are checked in every testbench run and proved by the formal check in
+``tests/bank_rule``, in functional mode (``test_mode`` low). Synthesis
+drops them.
 
 Configuration
 -------------
@@ -517,6 +609,14 @@ decoded from registers. Each CORDIC stage forms its second micro-rotation
 for both directions and picks one on the first rotation's y sign, so the
 sign is not on the adders' path.
 
+In the compact derivative the paths from ``A_DOUT`` to the bank output
+registers have a multicycle path of 2 for setup and 1 for hold in the SDC,
+because every bank read takes two cycles. That leaves
+16.0 - 1.05 x 7.25 - 0.25 = 8.14 ns for setup and wire at 8.0 ns, against
+0.14 ns in one cycle. The exception is valid only because ``A_DOUT``
+stays stable for both cycles, which the bank access rule guarantees (see
+Compact memory configuration).
+
 Sign-off margins at 8.000 ns are +0.05 ns of setup at the slow corner,
 +0.10 ns on the worst path into the loop registers, +0.05 ns of hold at
 the fast corner, +0.15 ns of recovery in the base revision and +0.05 ns in
@@ -673,7 +773,68 @@ Pins are placed by edge: I/Q centred on the west edge, ``clk`` and
 ``rst_n`` on the south edge at the southwest corner, the scan ports on the
 south edge in the west half, the ring on the north edge in the west half,
 and ``trig_out``, the event port and the readout port on the east edge.
+On the east edge the readout pins are centred on the north channel, the
+event pins on the south channel and ``trig_out`` is at mid height.
 Signals route on Metal1 to Metal5.
+
+Compact derivative outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative's outline is drawn by the same rule: a 2:1
+rectangle, long east-west, in whole rows of 3.78 um, with 10.08 um (x) and
+11.34 um (y) between die and core, at 53% starting utilization by the
+floorplan's own figure (``floorplan_start.json``, as in the area plan).
+The core is as wide as the die less the margins, rounded down to whole
+sites of 0.48 um. To leave room for the netlist changes that closure
+brings, the outline is the smallest one that leaves at least 8,000 um2 of
+cell area below 53.0% for the derivative's first scan-swapped netlist,
+and it is fixed from then on. That netlist had 607,180 um2 of standard
+cells and 6 x 416.64 x 336.46 um = 841,096 um2 of SRAMs, 1,448,276 um2 in
+all.
+
+====  =======================  =======================  ===========  ==============
+rows  die (um)                 core (um)                start        room below 53%
+====  =======================  =======================  ===========  ==============
+308   2,373.84 x 1,186.92      2,353.44 x 1,164.24      52.86%       3,908 um2
+309   2,381.40 x 1,190.70      2,361.12 x 1,168.02      52.51%       13,377 um2
+====  =======================  =======================  ===========  ==============
+
+308 rows leave less than 8,000 um2, so the outline has 309 rows: a die of
+2,381.40 x 1,190.70 um (2.836 mm2) and a core of 2,757,835 um2, 8.9%
+smaller than the released die of 2,494.80 x 1,247.40 um (3.112 mm2). The
+die limit of the derivative is 2,890,000 um2, and the floorplan check
+fails above 53.0% as for the released block.
+
+The floorplan keeps the released data flow, with one channel in place of
+the released two and six macros in place of twelve in four rows:
+
+* The six SRAMs fill the east of the core in three columns, 30 um apart,
+  against the 80 um east strip. Pair p (banks 2p and 2p + 1) is in column
+  p, counted west to east. The even bank is in the south row, flush with
+  the core's south edge and mirrored (MX) so that its pins face north. The
+  odd bank is in the north row, flush with the north edge with its pins
+  facing south (R0).
+* All six pin edges face one central channel of
+  1,168.02 - 2 x 336.46 = 495.10 um. The output registers and drivers of
+  each bank sit in the first rows in front of its pins.
+* The capture write registers sit at the channel's west mouth. The
+  readout, the event reporter and the output buffers sit at its east end
+  and in the east strip.
+* The logic region west of the field is
+  2,361.12 - 80 - 3 x 416.64 - 2 x 30 = 971.2 um wide, about 950 um clear
+  of the halos (about 1,065 um in the released floorplan). It holds the
+  same units in the same order.
+* Every SRAM has a 20 um halo.
+
+Pins follow the released rules on every edge. On the east edge the
+readout pins are in the north half and the event pins in the south half of
+the channel's mouth, and ``trig_out`` is at mid height. The clock enters
+at the southwest corner, and each SRAM's clock pin hangs on the leaf net
+of its bank's clock gate, as in the released block.
+
+The derivative carries both revisions. Its base has spare cells by the
+rules above, and the hop hold is a metal-only change on them, tried on
+the first base with spares before that base is closed.
 
 Clocking
 --------
@@ -727,10 +888,10 @@ changed from ``sg13g2_buf_16`` to ``sg13g2_buf_4`` once the tree is built
 Clock gates
 ~~~~~~~~~~~
 
-Besides the twelve bank output gates and the eight trigger unit gates,
-register groups that load rarely are clocked through gates of their own
-(release 1.1). Every gate is the clock gate wrapper, an ``sg13g2_slgcp_1``
-whose test enable is ``test_mode``. A gate's enable is formed from
+Besides the bank output gates (twelve, or six in the compact derivative)
+and the eight trigger unit gates, register groups that load rarely are
+clocked through gates of their own (release 1.1). Every gate is the clock
+gate wrapper, an ``sg13g2_slgcp_1`` whose test enable is ``test_mode``. A gate's enable is formed from
 registers only, never from a port, because the gate samples it ahead of its
 registers. Each gated group keeps its load condition at the D inputs, so
 the gate only saves the clock and decides nothing that a port sees. With
