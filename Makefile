@@ -457,6 +457,9 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) --no-print-directory -C tests/cordic check check-bad
 	$(MAKE) --no-print-directory -C tests/event_reporter check check-bad check-mutants
+	$(MAKE) --no-print-directory -C tests/bank_rule check check-bad
+	$(MAKE) --no-print-directory -C tests/capture_path check check-mutants
+	$(MAKE) --no-print-directory -C tests/reset_sync check check-mutants
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(NAME).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci$(if $(VARIANT),_$(VARIANT))
