@@ -1,0 +1,121 @@
+Compact derivative, release 1.5
+===============================
+
+The compact derivative is ``fmtrig`` built with ``design_compact.json``,
+which defines ``FMTRIG_COMPACT``: six 1024x32 banks instead of twelve
+512x32, two-cycle bank reads, and an outline of its own. It is built with
+``make VARIANT=compact`` into ``build/fmtrig_compact``. The figures below
+are from trial ``c1``, the first build of the derivative at commit 1c25e2c
+(``runs/runs.csv``), against the stage databases of run
+``signoff_release_clean_1_4_a``, which a rebuild of the released
+configuration at 1c25e2c matched bit for bit through detailed placement.
+
+Outline
+-------
+
+The outline is drawn by the released block's rule: a 2:1 rectangle, long
+east-west, in whole rows of 3.78 um, with 10.08 um and 11.34 um between
+die and core. We took the smallest outline that leaves at least
+8,000 um2 of cell area below 53.0% starting utilization for the first
+scan-swapped netlist, and fixed it in ``flow/floorplan.tcl``
+(``COMPACT_ROWS`` in the Makefile) and in the floorplan check. The first
+netlist has 607,180 um2 of standard cells at scan-flop area
+(``floorplan_start.json``) and 841,096 um2 of macros.
+
+====  ===================  ===================  ===========  ===========
+rows  die (um)             core (um)            utilization  room at 53%
+====  ===================  ===================  ===========  ===========
+308   2,373.84 x 1,186.92  2,353.44 x 1,164.24  52.86%       3,908 um2
+309   2,381.40 x 1,190.70  2,361.12 x 1,168.02  52.51%       13,377 um2
+312   2,404.08 x 1,202.04  2,383.68 x 1,179.36  51.52%       41,669 um2
+====  ===================  ===================  ===========  ===========
+
+309 rows give a die of 2.836 mm2, 8.9% less than the released 3.112 mm2
+and under the locked cap of 2,890,000 um2. The netlist is 22,020 um2
+smaller than 1.4's at synthesis (530,587 against 552,607 um2 of logic),
+mostly in the 192 bank output flops that six banks do not need.
+
+First floorplan
+---------------
+
+.. image:: compact_place_1_5.png
+
+The macros stand in three columns 30 um apart against the 80 um east
+strip. Pair p is column p, west to east, with its even bank in the south
+row (mirrored, pins facing north) and its odd bank in the north row (pins
+facing south), so every pin edge faces the one channel of 495.10 um. The
+logic region in the west is 971 um wide to the macros. The readout and
+event pins sit in the north and south halves of the channel's mouth on the
+east edge, with ``trig_out`` at mid height. The channel has no soft
+blockages: the released block keeps its column gaps clear for routes
+between its two channels, which the derivative does not have.
+
+The placement fills the channel with the capture, readout and reporter
+logic and the bank drivers, and the west region with the sample path.
+Nothing in the congestion map or the paths below called for a change to
+this first floorplan, so it was kept.
+
+Read path
+---------
+
+The 1024x32 macro reads in 7.25 ns at the slow corner against 6.38 ns for
+the 512x32. Worst ``A_DOUT`` path at detailed placement, slow corner,
+8.0 ns, ideal clocks (``estimate_parasitics -placement``):
+
+=====================================  ============  =========  =========
+build                                  data arrival  required   slack
+=====================================  ============  =========  =========
+1.4, 512x32, one cycle                                          +0.690 ns
+derivative, 1024x32, one cycle         7.631 ns                 -0.215 ns
+derivative, 1024x32, two cycles (1.5)  7.631 ns      15.417 ns  +7.785 ns
+=====================================  ============  =========  =========
+
+The worst endpoint is ``u_readout.g_bank[1].data_q[5]``. The hold side of
+the same paths is +2.551 ns at the slow corner, with the check on the
+launch edge (``set_multicycle_path -hold 1``). A single-cycle read would
+have failed at 8.0 ns before any wire of the clock tree was built, which
+confirms the plan's estimate of about -0.47 ns after routing.
+
+Placement against 1.4
+---------------------
+
+Both at detailed placement with the flow's own report, 8.0 ns:
+
+==============================  ==========  ==========
+figure                          1.4         derivative
+==============================  ==========  ==========
+setup, slow                     +0.114 ns   +0.182 ns
+path into the loop, slow        +0.653 ns   +0.944 ns
+hold before repair, fast        -0.073 ns   -0.094 ns
+placed standard cells           756,221     713,649
+global route usage              22.30%      21.25%
+setup after the clock tree      +0.08 ns    +0.17 ns
+setup at global route           -0.05 ns    -0.18 ns
+==============================  ==========  ==========
+
+Global route reads about 0.5 ns pessimistic at 8.0 ns (release 1.4,
+AR-3). Its worst path in the derivative is inside the CORDIC
+(``u_cordic_vec.vector_q[266]`` to ``vector_q[326]``), a class that
+placement puts in the west region as in 1.4, so the memory change did not
+move it.
+
+Placed standard-cell area by group (``scripts/area_groups.py`` on the
+placed netlists):
+
+=====================  ==========  =============  ==========  =============
+group                  1.4 cells   1.4 area um2   derivative  derivative um2
+=====================  ==========  =============  ==========  =============
+synthesized logic      26,875      281,819        25,694      269,865
+registers              5,465       347,049        5,263       334,457
+clock gates            102         3,146          96          2,961
+repair buffers         5,127       45,765         4,622       39,594
+reset trees            730         10,596         730         10,596
+ties                   2,753       19,980         2,093       15,190
+spare cells            1,186       19,897         1,018       16,827
+spare ties and diodes  4,402       27,969         3,802       24,159
+total                  46,640      756,221        43,318      713,649
+=====================  ==========  =============  ==========  =============
+
+The derivative has 892 spare logic cells and 126 spare flops against
+1,036 and 150: the reserve clusters follow their 100 um reach rule in the
+smaller outline, and the hop hold's groups are the same.
