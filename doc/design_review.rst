@@ -442,3 +442,78 @@ check and the sign-off configurations. Five faults were found.
        need by type and place. They go in after the floorplan.
      - ``runs/spares_base.rst`` (mapping redone on the 1.4 netlists);
        the spare report of the release run
+
+Release 1.5 compact derivative
+------------------------------
+
+The plan for release 1.5 (the same design with six 1024x32 SRAMs in a
+smaller 2:1 outline, both revisions in both grades, with the released
+configuration rebuilt as it was) was reviewed against the requirements, the
+plan with its release 1.5 section, the released RTL of the capture,
+readout and top, the floorplan script and check, the SDC, the 1.4 records
+and README, and the 1024x32 macro's LEF, Liberty and model. Three serious
+faults and two lesser ones were found. The bank map, the two-cycle reads,
+the credits and the multicycle path were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - CD-1
+     - The plan kept the released die height (324 rows) and drew the width
+       at 53.0%, a 1.84:1 outline, though the requirements fix a 2:1
+       rectangle, ``flow/floorplan.tcl`` draws the width as twice the
+       height and the floorplan check fails any other ratio.
+     - The derivative's outline follows the requirements' rule: 2:1 in
+       whole rows, pins by the released block's rules. It is 309 rows, a
+       die of 2,381.40 x 1,190.70 um, under the locked cap of
+       2,890,000 um2.
+     - ``runs/compact_1_5.rst`` (outline arithmetic);
+       ``scripts/check_floorplan.py --variant compact``, which holds the
+       derivative to its fixed 2:1 die and rejects the released layout in
+       ``make check-floorplan-bad``; the floorplan check in CI
+   * - CD-2
+     - Drawn at exactly 53.0%, the outline left 180 um2 of room, under
+       three scan flops, while 1.3's timing work had added 29,667 um2 to
+       the 1.0 netlist after its outline was drawn.
+     - The outline is the smallest 2:1 outline that leaves at least
+       8,000 um2 below 53.0% for the derivative's first netlist, fixed
+       then: 13,377 um2 of room at 52.51% (308 rows would leave 3,908).
+     - ``runs/compact_1_5.rst`` (outline arithmetic, first netlist of
+       trial ``c1``); ``floorplan_start.json`` of the release run
+   * - CD-3
+     - The plan built only the derivative's base, though both revisions
+       are delivered and a base closed without a trial of the metal-only
+       hop hold could lack a spare type, a reset connection or a loop
+       group near enough to the loop for its margin.
+     - Both revisions: ``fmtrig_compact_eco`` and
+       ``fmtrig_compact_125_eco`` with the same limits, the hop hold
+       metal-only on the derivative's spares, tried on its first base with
+       spares (trial ``c1eco``) before that base closed.
+     - ``runs/compact_1_5.rst`` (hop hold trial); the ECO sign-offs of the
+       release run
+   * - CD-4
+     - The locked bench, the scan shift bench and the four-state reset
+       bench instantiate ``fmtrig dut``, so a top named ``fmtrig_compact``
+       could not elaborate with them, and the derivative's readout would
+       never be run nor its mutants reached.
+     - The top stays ``fmtrig``. ``design_compact.json`` defines
+       ``FMTRIG_COMPACT``, which selects the memory configuration, so the
+       bench, coverage and mutants run on the derivative's RTL.
+     - ``make ci-compact`` (sign-off's lock, design, bench, coverage and
+       mutants under ``fmtrig_compact``); the bench of each derivative
+       sign-off; ``tests/capture_path``, which runs the readout of both
+       configurations
+   * - CD-5 (lesser)
+     - The deliverable holds one design, and the plan added a second top
+       module and design.
+     - One design with two memory configurations, as the speed grades are
+       builds of one layout. The released configuration's netlist and
+       databases are rebuilt unchanged.
+     - ``design_compact.json``; ``eco-base-unchanged`` (netlists of the
+       freeze and the checkout alike); the stage comparison against
+       release 1.4 in ``runs/compact_1_5.rst``

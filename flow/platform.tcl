@@ -32,6 +32,15 @@ proc read_physical_views {} {
 # Cells the flow never inserts
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# The compact derivative's pin registers each drive six banks from one
+# channel, and its first placement sized 25 of them, and later a spare flop,
+# up to sg13g2_sdfrbpq_2, which the scan chains, the tree and the ECO do not
+# take as registers. Registers keep sg13g2_sdfrbpq_1 there, and buffers carry
+# the load. The released list is left as its databases were built.
+if {[info exists ::env(FMTRIG_VARIANT)] && $::env(FMTRIG_VARIANT) eq "compact"} {
+    lappend dont_use_cells sg13g2_sdfrbpq_2
+}
+
 # Checkpoint with the constraints in force. Cells added by the stage (repair
 # and timing-driven buffers) join the supply nets first.
 proc write_stage {name} {

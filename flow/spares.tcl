@@ -224,11 +224,12 @@ proc add_group {prefix anchor_x anchor_y domain mix} {
 
 # HOP HOLD GROUPS
 # Half again the hop hold's need of each type, as its cones mapped onto the
-# spare types, by region (scripts/eco_spares.py on the release 1.4 netlists,
-# runs/spares_base.rst). Buffers and delay cells are added for long ECO nets
-# and hold. The ring group's flops carry the COMMIT transfer query's name, and
-# the shadow group's the shadow load query's, so that transfer bits on them
-# stay under the crossing's constraints.
+# spare types, by region (scripts/eco_spares.py on each configuration's own
+# netlists: release 1.4 in runs/spares_base.rst, the compact derivative's
+# trial c1eco in runs/compact_1_5.rst). Buffers and delay cells are added for
+# long ECO nets and hold. The ring group's flops carry the COMMIT transfer
+# query's name, and the shadow group's the shadow load query's, so that
+# transfer bits on them stay under the crossing's constraints.
 proc first_match {pattern} {
     global block
     foreach inst [$block getInsts] {
@@ -237,13 +238,30 @@ proc first_match {pattern} {
     error "spares: nothing matches $pattern"
 }
 
+if {[info exists ::env(FMTRIG_VARIANT)] && $::env(FMTRIG_VARIANT) eq "compact"} {
+    set ring_mix {
+        flop_reset 8 flop 8 nand2_1 210 a21oi_1 72 nor2_1 44 inv_1 30 mux2_1 15 o21ai_1 11
+        buf_4 2 buf_8 1 dlygate4sd3_1 2
+    }
+    set loop_mix {
+        flop_reset 9 inv_1 14 nand2_1 11 a21oi_1 9 nor2_1 9 o21ai_1 3 xnor2_1 3
+        buf_4 2 buf_8 1 dlygate4sd3_1 3
+    }
+} else {
+    set ring_mix {
+        flop_reset 8 flop 8 nand2_1 101 a21oi_1 35 inv_1 29 nor2_1 26 mux2_1 15 o21ai_1 12
+        buf_4 2 buf_8 1 dlygate4sd3_1 2
+    }
+    set loop_mix {
+        flop_reset 9 nor2_1 12 inv_1 11 nand2_1 9 a21oi_1 8 o21ai_1 8 xnor2_1 2 xor2_1 2
+        buf_4 2 buf_8 1 dlygate4sd3_1 3
+    }
+}
+
 set group ring
 set reset_reference [first_match {u_ring_regs.global_work_q*}]
 lassign [centroid {u_ring_regs.global_work_q* u_ring_regs.cfg_xfer_global_q*}] x y
-add_group spare_ring_cfg_xfer $x $y ring_clk {
-    flop_reset 8 flop 8 nand2_1 101 a21oi_1 35 inv_1 29 nor2_1 26 mux2_1 15 o21ai_1 12
-    buf_4 2 buf_8 1 dlygate4sd3_1 2
-}
+add_group spare_ring_cfg_xfer $x $y ring_clk $ring_mix
 
 set group shadows
 set reset_reference ""
@@ -255,10 +273,7 @@ add_group spare_shadow $x $y clk {
 set group loop
 set reset_reference [first_match {u_track_loop.loop_hold_q}]
 lassign [centroid {u_track_loop.loop_hold_q}] x y
-add_group spare_loop $x $y clk {
-    flop_reset 9 nor2_1 12 inv_1 11 nand2_1 9 a21oi_1 8 o21ai_1 8 xnor2_1 2 xor2_1 2
-    buf_4 2 buf_8 1 dlygate4sd3_1 3
-}
+add_group spare_loop $x $y clk $loop_mix
 
 set group units
 lassign [centroid {g_unit*.u_trig_unit.hop_seen_q*}] x y
