@@ -119,3 +119,51 @@ total                  46,640      756,221        43,318      713,649
 The derivative has 892 spare logic cells and 126 spare flops against
 1,036 and 150: the reserve clusters follow their 100 um reach rule in the
 smaller outline, and the hop hold's groups are the same.
+
+Hop hold trial
+--------------
+
+The whole metal-only hop hold was built on c1, the derivative's first base
+with spares, before that base was closed (trial ``c1eco``, ``make
+VARIANT=compact eco-layout``). The spare groups were still 1.4's.
+
+* The patch of the derivative's netlists is larger than 1.4's: 21 flops and
+  171 logic cells, which ``scripts/eco_spares.py`` maps onto 316 spare
+  cells against 207. Most of the difference is in the ring region, 140
+  NAND2 against 67, because the synthesis of the derivative maps the ring
+  registers' load enables differently.
+* Every cell found a spare, and 384 spares were used. The frozen, equiv,
+  crossings and antenna checks passed under ``fmtrig_compact_125_eco``.
+* Setup failed by 1.109 ns at 8.0 ns on the hop counter. With the ring
+  group's 101 NAND2 used up, the binding took reserve clusters 300 um
+  from the loop group, and the path from ``spare_loop_q_1`` to
+  ``spare_reserve_84_q_0`` crossed three groups and two clusters with
+  up to 1.4 ns of slew.
+
+::
+
+    spare_ring_cfg_xfer_nor2_1_197/Y (sg13g2_nor2_1)   slew 1.423  5.643 ns
+    spare_reserve_89_nand2_1_2/Y (sg13g2_nand2_1)      slew 1.087  7.053 ns
+    spare_reserve_84_q_0/D                                         10.457 ns
+    slack (VIOLATED)                                               -1.109 ns
+
+The same build showed a second fault of the base. Global placement sized
+25 pin registers of the capture control, which each drive six banks from
+the one channel, up to ``sg13g2_sdfrbpq_2``, and the scan chains, which
+take ``sg13g2_sdfrbpq_1`` alone, left them out: sign-off's structure and
+constrained checks failed on their open scan inputs in both grades, and
+every other check of ``fmtrig_compact`` and ``fmtrig_compact_125``
+passed.
+
+Both were fixed in the base before it was closed (commit 2ae39aa):
+
+* The hop hold's groups of the derivative are sized from its own mapping,
+  at half again of the need by type and region: the ring group has 210
+  NAND2, 72 A21OI and 44 NOR2, and the loop group 14 inverters, 11 NAND2
+  and 9 each of A21OI and NOR2. The reserve clusters follow their reach rule
+  as before.
+* In the derivative the flow does not use ``sg13g2_sdfrbpq_2``, so the
+  placer buffers the pin registers' loads instead. The released
+  configuration's list is unchanged, because its databases must stay those
+  of release 1.4 (its one ``sg13g2_sdfrbpq_2``, the spare flop
+  ``spare_reserve_23_q_0``, is listed in the README as a weakness).

@@ -71,3 +71,5 @@ w5,2026-12-26,8b593ce,5_4_hold_fix,,,,0,,,"working tree on 8b593ce; clock balanc
 w6,2026-12-26,ee5946b,6_final,0.116,0.000,0.063,0,,,"w5's balanced database with the hold fix giving an endpoint up to three delay cells (274, 106 and 33 endpoints in its passes; 374 cells): clk skew 0.493 ns at slow, insertion 2.727 ns; sign-off's timing group under fmtrig_125 passes: setup +0.268 ns, hold +0.071 ns; flow's final report setup +0.116 ns on rd_ready into rd_data"
 signoff_release_clean_1_4_a,2026-12-26,d238137,6_final,0.268,0.000,0.071,0,0,814461,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, 115 minutes: SIGNOFF PASS of fmtrig (setup +0.778 ns at 8.51 ns), fmtrig_125 (+0.268 ns at 8.0 ns), fmtrig_eco (+0.775 ns) and fmtrig_125_eco (+0.265 ns); hold +0.071/+0.071 ns; recovery +1.008/+1.005 ns and removal +0.362/+0.363 ns at 8.0 ns; loop +0.636/+0.637 ns at 8.0 ns; clk skew 0.493/0.494 ns, insertion 2.727/2.728 ns; power 41.6/44.1 mW base, 40.8/43.3 mW ECO; starting utilization 52.43% (632,133 um2 of cells); every own check passed; release 1.4"
 w6eco,2026-12-26,ee5946b,6_final,0.265,0.000,0.071,0,,,"make eco-layout on the base of trial w6: 261 spares used (207 logic, 21 flops, 33 buffers), 21 long wires left without a spare buffer; sign-off under fmtrig_125_eco passes the timing group and the frozen, equiv, crossings and antenna checks (setup +0.265 ns, hold +0.071 ns); under fmtrig_eco the timing group (+0.775 ns); changed masks Metal1 to Metal5, Via1 to Via4"
+c1,2026-12-26,1c25e2c,6_final,0.340,0.000,0.091,0,,,"first build of the compact derivative (make VARIANT=compact, 309 rows, six 1024x32 SRAMs): flow's final report at 8.0 ns setup +0.340 ns, hold +0.091 ns, loop +0.672 ns; clk skew 0.503 ns, insertion 2.534 ns at slow; 24 hold delay cells, 6 balance buffers; sign-off under fmtrig_compact_125 and fmtrig_compact failed structure and constrained only: 25 pin registers upsized to sg13g2_sdfrbpq_2 in global placement were left out of the scan chains"
+c1eco,2026-12-26,1c25e2c,6_final,-1.109,-1.388,0.093,0,,,"hop hold trial on c1, the derivative's first base with spares: 171 patch cells mapped onto 316 spare cells (1.4: 120 onto 207; ring region 140 NAND2 against 101 spares), 384 spares used; frozen, equiv, crossings and antenna pass under fmtrig_compact_125_eco; setup -1.109 ns at 8.0 ns on the hop counter, whose logic went to reserve clusters 300 um from the loop group once the ring group's NAND2 ran out"
