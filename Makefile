@@ -27,7 +27,11 @@ $(error VARIANT must be empty or compact, not $(VARIANT))
 endif
 export FMTRIG_VARIANT := $(VARIANT)
 
+# OUT is exported, so a make that switches VARIANT must set OUT as well.
 OUT ?= build/$(NAME)
+ifeq ($(OUT),build/$(if $(VARIANT),$(DESIGN),$(DESIGN)_compact))
+$(error OUT=$(OUT) is the build folder of the other memory configuration)
+endif
 RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 export SYNTH_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 
@@ -386,7 +390,7 @@ signoff:
 	@mkdir -p build && status=0; \
 	{ $(MAKE) --no-print-directory signoff-one > build/signoff_$(DESIGN).log 2>&1; \
 		echo $$? > build/signoff_$(DESIGN).status; } & \
-	{ $(MAKE) --no-print-directory VARIANT=compact SIGNOFF_DELAY=150 SIGNOFF_DELAY_125=450 signoff-one \
+	{ $(MAKE) --no-print-directory VARIANT=compact OUT=build/$(DESIGN)_compact SIGNOFF_DELAY=150 SIGNOFF_DELAY_125=450 signoff-one \
 		> build/signoff_$(DESIGN)_compact.log 2>&1; echo $$? > build/signoff_$(DESIGN)_compact.status; } & \
 	wait; \
 	for name in $(DESIGN) $(DESIGN)_compact; do \
@@ -450,7 +454,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-signoff ci-flow check-floorplan-bad signoff-early ci-compact
 
 ci-compact:
-	$(MAKE) --no-print-directory VARIANT=compact ci-signoff ci-flow signoff-early
+	$(MAKE) --no-print-directory VARIANT=compact OUT=build/$(DESIGN)_compact ci-signoff ci-flow signoff-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_power_breakdown.py tests/test_changed_layers.py tests/test_eco_spares.py

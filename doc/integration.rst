@@ -175,6 +175,35 @@ sign-off, 117.5 MHz       ``signoff/fmtrig.toml``      ``signoff/fmtrig_eco.toml
 sign-off, 125 MHz         ``signoff/fmtrig_125.toml``  ``signoff/fmtrig_125_eco.toml``
 ========================  ===========================  ===============================
 
+Compact derivative
+------------------
+
+From release 1.5 the block is also built as a compact derivative, with six
+1024x32 SRAMs in a die of 2,381.40 x 1,190.70 um instead of twelve 512x32
+in 2,494.80 x 1,247.40 um. Ports, registers, revisions, speed grades and
+port budgets are the same, and the cell is still named ``fmtrig``, so a
+chip takes one configuration or the other by the views it reads. The
+derivative's readout starts one cycle later after DONE (interface
+specification). Its SDC carries a multicycle path of 2 on the SRAM
+outputs, which a chip that times the block flat from its netlist must
+keep. Its pins follow the same edge rules, with the readout and event pins
+at other heights on the east edge.
+
+========================  ===================================  ========================================
+item                      base                                 ECO
+========================  ===================================  ========================================
+design file list          ``design_compact.json``              ``eco/design_compact.json``
+125 MHz design file       ``design_compact_125.json``          ``eco/design_compact_125.json``
+build                     ``make VARIANT=compact gds final``   ``make VARIANT=compact eco-layout``
+final database and views  ``build/fmtrig_compact/``            ``build/eco_layout_compact/``
+sign-off, 117.5 MHz       ``signoff/fmtrig_compact.toml``      ``signoff/fmtrig_compact_eco.toml``
+sign-off, 125 MHz         ``signoff/fmtrig_compact_125.toml``  ``signoff/fmtrig_compact_125_eco.toml``
+========================  ===================================  ========================================
+
+``make VARIANT=compact views views-eco`` writes the derivative's views
+into ``build/fmtrig_compact/views`` and ``build/eco_layout_compact/views``,
+in the same form as those of the released configuration below.
+
 Hand-off views
 --------------
 
