@@ -349,7 +349,10 @@ area-by-unit: $(OUT)/reports/area_by_unit.rst
 # SIGN-OFF
 # Both memory configurations are built side by side, each with its base and
 # ECO revision, and each layout is signed off in both speed grades, 117.5 MHz
-# (NAME.toml) and 125 MHz (NAME_125.toml), the two runs side by side. The project's own
+# (NAME.toml) and 125 MHz (NAME_125.toml), the two runs side by side. The
+# compact derivative's sign-offs follow the released configuration's, since
+# four sign-offs at once ran the machine out of memory in their DRC (the
+# first attempt at release 1.5). The project's own
 # checks of what signoff does not measure run once per layout meanwhile:
 # chains, unknowns after reset, latency, clock tree, top metal and the IR
 # feed points. Every step runs, and the target fails if any of them failed.
@@ -360,8 +363,7 @@ ECO_CONFIGS := $(NAME)_eco $(NAME)_125_eco
 
 # Starts one signoff run in the background after $(2) seconds. Its verdict
 # line and exit status land in build/signoff/NAME.log and NAME.status. The
-# 125 MHz run starts five minutes after the other, and the compact
-# derivative's runs 150 s after the released ones, so that two runs with
+# 125 MHz run starts five minutes after the other, so that two runs with
 # --record never rewrite runs/signoff.csv at the same moment.
 SIGNOFF_DELAY ?= 0
 SIGNOFF_DELAY_125 ?= 300
@@ -388,15 +390,14 @@ power-sources: $(OUT)/final.odb scripts/power_sources.tcl
 
 signoff:
 	@mkdir -p build && status=0; \
-	{ $(MAKE) --no-print-directory signoff-one > build/signoff_$(DESIGN).log 2>&1; \
-		echo $$? > build/signoff_$(DESIGN).status; } & \
-	{ $(MAKE) --no-print-directory VARIANT=compact OUT=build/$(DESIGN)_compact SIGNOFF_DELAY=150 SIGNOFF_DELAY_125=450 signoff-one \
-		> build/signoff_$(DESIGN)_compact.log 2>&1; echo $$? > build/signoff_$(DESIGN)_compact.status; } & \
+	{ $(MAKE) --no-print-directory VARIANT=compact OUT=build/$(DESIGN)_compact gds final eco-layout \
+		> build/signoff_$(DESIGN)_compact_layouts.log 2>&1; echo $$? > build/signoff_$(DESIGN)_compact_layouts.status; } & \
+	$(MAKE) --no-print-directory signoff-one || { echo "make signoff: $(DESIGN) failed"; status=1; }; \
 	wait; \
-	for name in $(DESIGN) $(DESIGN)_compact; do \
-		tail -40 build/signoff_$$name.log; \
-		[ "$$(cat build/signoff_$$name.status)" = 0 ] || { echo "make signoff: $$name failed"; status=1; }; \
-	done; \
+	[ "$$(cat build/signoff_$(DESIGN)_compact_layouts.status)" = 0 ] || \
+		{ tail -30 build/signoff_$(DESIGN)_compact_layouts.log; echo "make signoff: $(DESIGN)_compact layouts failed"; status=1; }; \
+	$(MAKE) --no-print-directory VARIANT=compact OUT=build/$(DESIGN)_compact signoff-one || \
+		{ echo "make signoff: $(DESIGN)_compact failed"; status=1; }; \
 	exit $$status
 
 signoff-one:

@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
 """Compare two builds of one configuration stage by stage.
 
-Netlists and stage databases must be equal byte for byte. GDS files carry
-the time they were written in every structure, so they are compared with
-KLayout's strmcmp, which reads both layouts, and a SPEF file is compared
-without its *DATE line. A file missing from either build fails.
+Netlists must be equal byte for byte. A stage database that differs in its
+bytes is written out as DEF from both builds, and the two DEF files must be
+equal: the global router keeps data in the database that no later stage
+and no DEF carries, and that data has differed between runs whose DEF,
+netlist and GDS were the same. GDS files carry the time they were written
+in every structure, so they are compared with KLayout's strmcmp, which
+reads both layouts, and a SPEF file is compared without its *DATE line.
+A file missing from either build fails.
 """
 
 import argparse
 import hashlib
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 BASE_FILES = [
@@ -21,6 +26,7 @@ BASE_FILES = [
 ]
 ECO_FILES = ["5_4_hold_fix.odb", "final.odb", "final.def", "final.v", "final.spef", "final.gds"]
 STRMCMP_SECONDS = 600
+OPENROAD_SECONDS = 900
 
 
 def digest(path):
@@ -53,7 +59,32 @@ def compare(name, reference, build):
             return False, f"layouts differ ({first[0] if first else 'strmcmp exit %d' % result.returncode})"
         return True, "same layout (strmcmp)"
     left, right = digest(reference), digest(build)
-    return left == right, f"sha256 {left[:16]}" if left == right else f"sha256 {left[:16]} against {right[:16]}"
+    if left == right:
+        return True, f"sha256 {left[:16]}"
+    if name.endswith(".odb"):
+        return compare_def(reference, build, f"sha256 {left[:16]} against {right[:16]}")
+    return False, f"sha256 {left[:16]} against {right[:16]}"
+
+
+def compare_def(reference, build, bytes_note):
+    with tempfile.TemporaryDirectory() as folder:
+        digests = []
+        for index, database in enumerate((reference, build)):
+            def_file = Path(folder) / f"{index}.def"
+            script = f"read_db {database}\nwrite_def {def_file}\n"
+            try:
+                result = subprocess.run(["openroad", "-exit", "-no_init"], input=script, stdout=subprocess.PIPE,
+                                        stderr=subprocess.STDOUT, text=True, timeout=OPENROAD_SECONDS)
+            except FileNotFoundError:
+                return False, f"{bytes_note}, and openroad not found to write DEF"
+            except subprocess.TimeoutExpired:
+                return False, f"{bytes_note}, and writing DEF ran over {OPENROAD_SECONDS} s"
+            if result.returncode != 0 or not def_file.exists():
+                return False, f"{bytes_note}, and no DEF written from {database}"
+            digests.append(digest(def_file))
+    if digests[0] == digests[1]:
+        return True, f"{bytes_note}; same DEF (sha256 {digests[0][:16]})"
+    return False, f"{bytes_note}; DEF sha256 {digests[0][:16]} against {digests[1][:16]}"
 
 
 def main():
