@@ -2,7 +2,9 @@ Releases
 ========
 
 A release of ``fmtrig`` is a commit of this repository. Each holds both
-revisions of the block, each built from that commit by ``make``:
+revisions of the block, each built from that commit by ``make``, and from
+release 1.5 both memory configurations (``make VARIANT=compact`` for the
+compact derivative):
 
 * the base revision, placed and routed by the flow (``make gds final``),
 * the ECO revision with the hop hold, made on the base's routed database by
@@ -27,6 +29,56 @@ release  commit      change
 1.4      1a2a1f7     area recovery into the outline drawn for 53% starting
                      utilization, at the targets and margins of 1.3
 =======  ==========  ==========================================================
+
+Work toward release 1.5
+-----------------------
+
+Release 1.5 is to add a compact derivative of the same design: the
+capture held in six 1024x32 SRAMs, read over two cycles, in a die of
+2,381.40 x 1,190.70 um (2.836 mm2) against 2,494.80 x 1,247.40 um
+(3.112 mm2), with the function, ports, registers, revisions and speed
+grades of the released configuration, and with the released
+configuration rebuilt unchanged. It is not released yet: the one clean
+``make signoff`` of commit a56a920 (run ``signoff_release_clean_1_5_a``)
+passed the four base sign-offs and every own check of both bases, and then
+stopped when the disk filled up during the ECO revisions' sign-offs
+(``runs/signoff_release_clean.rst``). Release 1.4 (1a2a1f7) remains the
+signed-off product.
+
+What commit a56a920 holds:
+
+* One design, two memory configurations: the top stays ``fmtrig``, and
+  ``design_compact.json`` defines ``FMTRIG_COMPACT``, which selects the
+  banks, the bank map (consecutive capture indices in different banks),
+  the two-cycle bank reads, one more read pipeline stage and a nine-word
+  output buffer. ``make VARIANT=compact`` builds the derivative in its own
+  folders.
+* The ``A_DOUT`` paths of the derivative carry a multicycle path of 2 (hold
+  1). The assertions in ``rtl/bank_rule.sv`` run in the bench, and
+  ``tests/bank_rule`` proves them, with the readout's one word per cycle,
+  by k-induction in CI, where three broken copies fail the proof.
+* The outline is the smallest 2:1 outline that leaves 8,000 um2 below 53%
+  for the derivative's first netlist: 309 rows, starting at 52.51%.
+* The derivative's hop hold groups are sized from its own mapping, and
+  its registers stay ``sg13g2_sdfrbpq_1``. The hop hold trial on its first
+  base found both needs (``runs/compact_1_5.rst``).
+* ``make signoff`` builds both configurations side by side and runs eight
+  sign-offs; ``scripts/compare_builds.py`` compares a build stage by stage
+  with another.
+* ``eco-base-unchanged`` compares netlists, since ``rtl/`` is shared: the
+  freeze commit's ``rtl/`` and the checkout's must synthesize alike.
+* The findings CD-1 to CD-5 of the design review are in its table.
+
+Commit ea6150e then has ``make signoff`` run the derivative's sign-offs
+after the released configuration's, two at a time, because four at once
+ran the machine out of memory in DRC when the ECO sign-offs were run again.
+The ECO sign-offs run again on the run's databases are in
+``runs/signoff_release_clean.rst``.
+
+The released configuration rebuilt in run ``signoff_release_clean_1_5_a``
+equals release 1.4 in both revisions: the netlists and the databases up to
+the clock tree byte for byte, and every later stage by its DEF, with the
+same final DEF, netlist, SPEF and GDS (``runs/compact_1_5.rst``).
 
 Release 1.4
 -----------
@@ -73,8 +125,8 @@ both revisions with the SDC of both grades.
   ``scripts/area_groups.py`` the standard-cell area by group.
 * The findings AR-1 to AR-5 of the design review are in its table.
 
-The figures, and the runs and commits they come from, are in the README's
-table, ``runs/area_1_4.rst``, ``runs/timing_base_1_4.rst``,
+The figures, and the runs and commits they come from, are in the table of
+releases 1.3 and 1.4 below, ``runs/area_1_4.rst``, ``runs/timing_base_1_4.rst``,
 ``runs/timing_base_125_1_4.rst``, ``runs/timing_eco_1_4.rst``,
 ``runs/timing_eco_125_1_4.rst``, ``runs/power_1_4.rst`` and
 ``runs/eco_metal.rst``.
@@ -132,8 +184,9 @@ both revisions with the SDC of both grades.
   side, and the views carry the SDC of each mode for both grades.
 * The findings SG-1 to SG-5 of the design review are in its table.
 
-The figures, and the runs and commits they come from, are in the README's
-table, ``runs/timing_base_1_3.rst``, ``runs/timing_base_125_1_3.rst``,
+The figures, and the runs and commits they come from, are in the table of
+releases 1.3 and 1.4 below, ``runs/timing_base_1_3.rst``,
+``runs/timing_base_125_1_3.rst``,
 ``runs/timing_eco_1_3.rst``, ``runs/timing_eco_125_1_3.rst``,
 ``runs/power_1_3.rst`` and ``runs/eco_metal.rst``.
 
@@ -243,3 +296,280 @@ Release 1.0 builds from its commit as it did. Two later findings apply to
 its views: the abstract LEF carries no antenna data, and the base's
 Liberty arcs include the SDC's driving cells and port loads, by up to
 0.10 ns (integration notes, hand-off views).
+
+Figures of releases 1.3 and 1.4
+-------------------------------
+
+This table stood in the README up to release 1.4. Release 1.3 (commit
+628a942): every figure of both revisions at both speed grades from one
+``make signoff SIGNOFF_FLAGS=--record`` of commit da21d4a in a clean
+checkout (run ``signoff_release_clean_1_3_e``). Release 1.4 (commit
+1a2a1f7): every figure from one ``make signoff SIGNOFF_FLAGS=--record`` of
+commit d238137 in a clean checkout (run ``signoff_release_clean_1_4_a``).
+Both runs are in ``runs/signoff_release_clean.rst``. Each layout is signed
+off at 8.51 ns (``fmtrig``, ``fmtrig_eco``) and at 8.0 ns (``fmtrig_125``,
+``fmtrig_125_eco``). Slacks are sign-off's own unless the row says
+otherwise. The figures of 1.2 are in the README as it stood at release 1.3
+(commit 628a942).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - base 1.3, 8.51 ns
+     - base 1.4, 8.51 ns
+     - base 1.3, 8.0 ns
+     - base 1.4, 8.0 ns
+     - ECO 1.3, 8.51 ns
+     - ECO 1.4, 8.51 ns
+     - ECO 1.3, 8.0 ns
+     - ECO 1.4, 8.0 ns
+   * - setup, ``func``, slow corner, 5% OCV
+     - >= +0.10 ns at 8.51 ns; >= +0.05 ns at 8.0 ns
+     - +0.781 ns
+     - +0.778 ns
+     - +0.271 ns
+     - +0.268 ns
+     - +0.775 ns
+     - +0.775 ns
+     - +0.265 ns
+     - +0.265 ns
+   * - hold, ``func``, fast corner
+     - >= +0.05 ns
+     - +0.079 ns
+     - +0.071 ns
+     - +0.079 ns
+     - +0.071 ns
+     - +0.078 ns
+     - +0.071 ns
+     - +0.078 ns
+     - +0.071 ns
+   * - recovery slow, removal fast
+     - at 8.0 ns: recovery >= +0.15 ns base, +0.05 ns ECO; removal >= +0.05 ns
+     - +1.127, +0.263 ns
+     - +1.518, +0.362 ns
+     - +0.617, +0.263 ns
+     - +1.008, +0.362 ns
+     - +1.100, +0.258 ns
+     - +1.515, +0.363 ns
+     - +0.590, +0.258 ns
+     - +1.005, +0.363 ns
+   * - setup and hold, ``shift``
+     - >= 0 at 40 ns
+     - +6.425 ns, +0.079 ns
+     - +6.153 ns, +0.089 ns
+     - +5.915 ns, +0.079 ns
+     - +5.643 ns, +0.089 ns
+     - +5.096 ns, +0.078 ns
+     - +6.126 ns, +0.088 ns
+     - +4.586 ns, +0.078 ns
+     - +5.616 ns, +0.088 ns
+   * - worst path into the loop registers, slow
+     - >= +0.2 ns at 8.51 ns; >= +0.10 ns at 8.0 ns
+     - +0.823 ns
+     - +1.146 ns
+     - +0.313 ns
+     - +0.636 ns
+     - +0.775 ns
+     - +1.147 ns
+     - +0.265 ns
+     - +0.637 ns
+   * - loop register to loop register, slow (flow's report, same extraction)
+     - \ 
+     - \ 
+     - \ 
+     - +0.574 ns
+     - +0.908 ns
+     - \ 
+     - \ 
+     - +0.576 ns
+     - +0.909 ns
+   * - clock insertion delay (``check_clock_tree.py``)
+     - <= 3.0 ns
+     - 2.645 ns
+     - 2.727 ns
+     - 2.645 ns
+     - 2.727 ns
+     - 2.643 ns
+     - 2.728 ns
+     - 2.643 ns
+     - 2.728 ns
+   * - clock skew, every corner and mode (``check_clock_tree.py``)
+     - <= 0.6 ns
+     - 0.583 ns
+     - 0.493 ns
+     - 0.583 ns
+     - 0.493 ns
+     - 0.583 ns
+     - 0.494 ns
+     - 0.583 ns
+     - 0.494 ns
+   * - slew, capacitance, fanout
+     - Liberty's and SDC's
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+     - no pin over
+   * - throughput
+     - 117.5 MS/s; 125 MS/s at 8.0 ns
+     - 117.51 MS/s
+     - 117.51 MS/s
+     - 125.00 MS/s
+     - 125.00 MS/s
+     - 117.51 MS/s
+     - 117.51 MS/s
+     - 125.00 MS/s
+     - 125.00 MS/s
+   * - trigger latency
+     - constant, <= 18 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+   * - outline, starting utilization (``floorplan_start.json``)
+     - 2:1; 53%
+     - 2,494.80 x 1,247.40 um; 54.1% (listed miss)
+     - unchanged; 52.4%
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - TopMetal2
+     - the chip's
+     - no shape
+     - no shape
+     - no shape
+     - no shape
+     - no shape
+     - no shape
+     - no shape
+     - no shape
+   * - static IR drop
+     - <= 3% per rail, shared with the chip
+     - 0.09% (1.0 mV)
+     - 0.13% (1.5 mV)
+     - 0.09% (1.1 mV)
+     - 0.13% (1.6 mV)
+     - 0.09% (1.0 mV)
+     - 0.13% (1.5 mV)
+     - 0.09% (1.1 mV)
+     - 0.13% (1.6 mV)
+   * - power, workload
+     - 54.0 mW base, 53.4 mW ECO; at 125 MHz 57.4 and 56.8 mW; 1.4: no more than 1.3
+     - 44.5 mW
+     - 41.6 mW
+     - 47.2 mW
+     - 44.1 mW
+     - 43.7 mW
+     - 40.8 mW
+     - 46.4 mW
+     - 43.3 mW
+   * - DRC, LVS
+     - clean, no waiver
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+     - 99.3%, 98.8%; 27 of 30, 19 of 20
+   * - spare cells
+     - the plan's; from 1.4 in counts: reserve clusters by reach, hop hold groups at half again of its need
+     - 888 logic, 149 flops
+     - 1,036 logic, 150 flops
+     - \ 
+     - \ 
+     - 205 used, 832 left
+     - 261 used, 925 left
+     - \ 
+     - \ 
+   * - ECO size
+     - about 100 gates and 10 flops, at most 300 cells moved; metal only
+     - \ 
+     - \ 
+     - \ 
+     - \ 
+     - 21 flops, 153 logic cells and 31 buffers on spares; 0 added, removed or moved
+     - 21 flops, 207 logic cells and 33 buffers on spares; 0 added, removed or moved
+     - \ 
+     - \ 
+   * - masks the ECO changes
+     - metal and via only
+     - \ 
+     - \ 
+     - \ 
+     - \ 
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+     - \ 
+     - \ 
+   * - cell count
+     - about 30,000
+     - 32,724 logic cells
+     - 32,436 logic cells
+     - \ 
+     - \ 
+     - \ 
+     - \ 
+     - \ 
+     - \ 
+
+At the floorplan (``floorplan_start.json``), 1.4 has 632,133 um2 of
+standard cells with flops at their scan flop's area against 682,869 um2 in
+1.3, and 32,436 logic cells of the synthesized netlist (buffers and ties
+aside) against 32,724, so the core starts at 52.4% against 54.1%. The
+first synthesis, with the default ABC mapping, gave 25,609 logic cells at
+NUM_UNITS = 8, the delay mapping 30,649 (``runs/place_delay_mapping.rst``),
+and the clock gates of release 1.1 took it to 30,792.
+
+The clean-checkout runs of 1.3:
+
+================================  ======================  ==================================================
+run                               commit                  result
+================================  ======================  ==================================================
+``signoff_release_clean_1_3_a``   06a5f2c                 stopped: Icarus could not compile two RTL
+                                                          constructs for the four-state reset check
+``signoff_release_clean_1_3_b``   d1d978f (RTL 23f3610)   every path class passed at 8.0 ns; failed the own
+                                                          clock check (skew 0.774 ns), sign-off's clocks
+                                                          check (151.9 ps at typical) and the ECO stage
+                                                          (fanout)
+``signoff_release_clean_1_3_c``   bd6cff1                 stopped: trial ``q8`` on the same placement failed
+                                                          sign-off's clocks check (155 ps at typical)
+``signoff_release_clean_1_3_d``   9052dd8                 stopped: trial ``q8beco`` failed sign-off's
+                                                          electrical check on one ECO net (3.134 ns at slow)
+``signoff_release_clean_1_3_e``   da21d4a                 SIGNOFF PASS of all four configurations and every
+                                                          own check, in 149 minutes
+================================  ======================  ==================================================
+

@@ -167,3 +167,103 @@ Both were fixed in the base before it was closed (commit 2ae39aa):
   configuration's list is unchanged, because its databases must stay those
   of release 1.4 (its one ``sg13g2_sdfrbpq_2``, the spare flop
   ``spare_reserve_23_q_0``, is listed in the README as a weakness).
+
+Closing the base
+----------------
+
+Trial ``c2`` is c1 rebuilt from global placement with both fixes. The
+hop hold was built on it again (trial ``c2eco``) before the base was
+closed, and sign-off's timing, structure and constrained groups were run
+on both under ``fmtrig_compact_125``, with the frozen, equiv, crossings
+and antenna checks on the ECO:
+
+=================================  ==========  ==========  ==========
+figure at 8.0 ns                   c1          c2          c2eco
+=================================  ==========  ==========  ==========
+setup, sign-off                    +0.344 ns   +0.258 ns   +0.255 ns
+hold, sign-off                     +0.091 ns   +0.091 ns   +0.093 ns
+path into the loop, flow           +0.672 ns   +0.568 ns   +0.567 ns
+clk skew, slow                     0.503 ns    0.445 ns
+clk insertion, slow                2.534 ns    2.403 ns
+hold delay cells                   24          82
+spares used by the ECO             384         379
+structure and constrained          fail        pass        pass
+=================================  ==========  ==========  ==========
+
+The base was then closed at commit a56a920, and the release run built it
+again from a clean checkout.
+
+The released configuration
+--------------------------
+
+The released configuration was rebuilt in the release run and compared
+stage by stage with the build of commit d238137 in run
+``signoff_release_clean_1_4_a`` by ``scripts/compare_builds.py``. The
+netlist and the databases up to the clock tree are equal byte for byte.
+From global route on, the databases differ in their bytes but write the
+same DEF at every stage, and the final DEF, netlist, SPEF and GDS are the
+same, so the two layouts are one. The global router keeps data in the
+database that no DEF carries. A rebuild of commit 1c25e2c earlier in the
+session (``relchk``) matched 1.4's databases byte for byte at every stage
+of both revisions.
+
+::
+
+    EQUAL 4_1_cts.odb              sha256 4dbff07c3df55194
+    EQUAL 5_1_global_route.odb     sha256 dc46a92ac0c226c3 against c410e712e2b476b0; same DEF (sha256 5773acb3fa4fd6e2)
+    EQUAL 5_4_hold_fix.odb         sha256 212244773cc50b8e against 6a9bebe2a55a7d6b; same DEF (sha256 3be1262525044e5e)
+    EQUAL final.def                sha256 3be1262525044e5e
+    EQUAL final.v                  sha256 ee46381659ce5355
+    EQUAL final.gds                same layout (strmcmp)
+    compare_builds: 19 equal, 0 different or missing
+
+The same script run on trial c2 against 1.4's build reports all 19 files
+different, with ``strmcmp`` naming a layer that only one layout has.
+
+Routed area
+-----------
+
+Standard-cell area of the routed bases by group, from the ``final.v`` of
+run ``signoff_release_clean_1_5_a`` by ``scripts/area_groups.py``
+(Liberty areas at the slow corner; fill and decap cells are not in the
+netlist). The released base is release 1.4's layout.
+
+=====================  ==========  =============  ==========  =============
+group                  1.4 cells   1.4 area um2   derivative  derivative um2
+=====================  ==========  =============  ==========  =============
+synthesized logic      26,875      281,922        25,694      269,983
+registers              5,465       347,049        5,263       334,222
+clock gates            102         3,146          96          2,961
+repair buffers         5,279       47,969         4,690       40,552
+reset trees            730         10,596         730         10,596
+clock tree             1,994       39,389         1,819       36,259
+hold cells             1,030       16,141         442         7,069
+ties                   2,753       19,980         2,093       15,190
+antenna diodes         65          354            131         713
+spare cells            1,186       19,897         1,179       18,030
+spare ties and diodes  4,402       27,969         4,502       28,604
+total                  49,881      814,412        46,639      764,178
+=====================  ==========  =============  ==========  =============
+
+The derivative's die is 2,835,533 um2 against 3,112,014 um2 (8.9% less),
+with 841,096 um2 of macros against 956,639 and 764,178 um2 of routed
+standard cells against 814,412. The balance stage put 8 buffers on its
+tree against 72, and the hold fix 82 delay cells against 374, because
+its six SRAM clock taps needed little moving.
+
+Sign-off
+--------
+
+The derivative's base passed both sign-offs in run
+``signoff_release_clean_1_5_a`` (commit a56a920), and its ECO revision
+passed every check but the record in the ECO sign-offs run again on the
+same databases (``runs/signoff_release_clean.rst``). Worst paths and the
+loop path are in ``runs/timing_compact_base_1_5.rst``,
+``runs/timing_compact_base_125_1_5.rst``,
+``runs/timing_compact_eco_1_5.rst`` and
+``runs/timing_compact_eco_125_1_5.rst``, power in
+``runs/power_compact_1_5.rst``. ``runs/route_compact_1_5.png`` is the
+routed base of that run, and ``runs/clock_tree_compact_1_5.png`` its clock
+tree over the SRAM field, each level in its own colour.
+
+.. image:: route_compact_1_5.png

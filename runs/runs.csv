@@ -73,3 +73,6 @@ signoff_release_clean_1_4_a,2026-12-26,d238137,6_final,0.268,0.000,0.071,0,0,814
 w6eco,2026-12-26,ee5946b,6_final,0.265,0.000,0.071,0,,,"make eco-layout on the base of trial w6: 261 spares used (207 logic, 21 flops, 33 buffers), 21 long wires left without a spare buffer; sign-off under fmtrig_125_eco passes the timing group and the frozen, equiv, crossings and antenna checks (setup +0.265 ns, hold +0.071 ns); under fmtrig_eco the timing group (+0.775 ns); changed masks Metal1 to Metal5, Via1 to Via4"
 c1,2026-12-26,1c25e2c,6_final,0.340,0.000,0.091,0,,,"first build of the compact derivative (make VARIANT=compact, 309 rows, six 1024x32 SRAMs): flow's final report at 8.0 ns setup +0.340 ns, hold +0.091 ns, loop +0.672 ns; clk skew 0.503 ns, insertion 2.534 ns at slow; 24 hold delay cells, 6 balance buffers; sign-off under fmtrig_compact_125 and fmtrig_compact failed structure and constrained only: 25 pin registers upsized to sg13g2_sdfrbpq_2 in global placement were left out of the scan chains"
 c1eco,2026-12-26,1c25e2c,6_final,-1.109,-1.388,0.093,0,,,"hop hold trial on c1, the derivative's first base with spares: 171 patch cells mapped onto 316 spare cells (1.4: 120 onto 207; ring region 140 NAND2 against 101 spares), 384 spares used; frozen, equiv, crossings and antenna pass under fmtrig_compact_125_eco; setup -1.109 ns at 8.0 ns on the hop counter, whose logic went to reserve clusters 300 um from the loop group once the ring group's NAND2 ran out"
+c2,2026-12-26,2ae39aa,6_final,0.264,0.000,0.091,0,,,"c1 rebuilt from global placement with the derivative's own hop hold groups (1,053 spare logic cells, 126 flops) and registers kept at sg13g2_sdfrbpq_1: flow's final report at 8.0 ns setup +0.264 ns, hold +0.091 ns, loop +0.568 ns; 8 balance buffers, 82 hold delay cells; clk skew 0.445 ns, insertion 2.403 ns at slow; sign-off's timing, structure and constrained groups pass under fmtrig_compact_125 (setup +0.258 ns, hold +0.091 ns)"
+c2eco,2026-12-26,2ae39aa,6_final,0.255,0.000,0.093,0,,,"hop hold on c2 before its base was closed: 171 patch cells mapped onto 316 spare cells, 379 spares used; sign-off's timing, frozen, equiv, crossings, antenna, structure and constrained groups pass under fmtrig_compact_125_eco (setup +0.255 ns, hold +0.093 ns); flow's loop +0.567 ns"
+signoff_release_clean_1_5_a,2026-12-26,a56a920,6_final,0.258,0.000,0.091,0,0,764232,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, both configurations side by side from 22:22:55: both GDS by 23:06, SIGNOFF PASS of fmtrig (+0.778 ns), fmtrig_125 (+0.268 ns), fmtrig_compact (+0.768 ns) and fmtrig_compact_125 (+0.258 ns, hold +0.091 ns, loop +0.568 ns, 41.3 mW) by 23:45 with every own check of both bases; stopped in the ECO sign-offs when the disk filled up (errno 28 in DRC, LVS, gatesim, power and mutants); not a release run; the released base equals 1.4 by DEF at every stage"

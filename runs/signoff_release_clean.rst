@@ -1,6 +1,70 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.5, first attempt
+--------------------------
+
+Run ``signoff_release_clean_1_5_a``: ``make signoff SIGNOFF_FLAGS=--record``
+of commit a56a920, cloned into an empty folder with ``build`` a link to an
+empty cache folder, started at 22:22:55. It built both memory
+configurations side by side. The base flows reached GDS at 23:03:48
+(released) and 23:05:50 (compact derivative), and the four base sign-offs
+ended between 23:39 and 23:45, each with SIGNOFF PASS, and ``make
+signoff-base`` passed every own check of both bases. The ECO layouts were
+written at 23:51:57 and 00:01:08. The machine's disk then filled up: the
+derivative's ECO sign-offs stopped their DRC, LVS, gate simulation, power
+and mutant checks with "No space left on device" (errno 28), and the
+released ECO's sign-offs were cut off in their DRC. The run did not end
+with a verdict of all eight, so it is not a release run. The cache folders
+of earlier sessions had been left on the disk, which was the cause; they
+were removed.
+
+==================================  =================================  ======================================
+step                                released configuration             compact derivative
+==================================  =================================  ======================================
+base, 8.51 ns                       ``fmtrig``: SIGNOFF PASS, 29       ``fmtrig_compact``: SIGNOFF PASS, 29
+base, 8.0 ns                        ``fmtrig_125``: SIGNOFF PASS, 29   ``fmtrig_compact_125``: SIGNOFF PASS,
+                                                                       29
+own checks of the base              every step passed                  every step passed
+ECO, both grades                    cut off in DRC (disk full)         DRC, LVS, gatesim, power, IR and
+                                                                       mutants failed to run (disk full)
+==================================  =================================  ======================================
+
+The four ECO sign-offs were run again in the same checkout, on the same
+databases, after the disk was cleared (``make signoff-eco`` and ``make
+VARIANT=compact OUT=build/fmtrig_compact signoff-eco``, from 00:15). Their
+results are below; they come from the same commit and databases but not
+from one uninterrupted run, so release 1.5 still needs its clean run.
+
+================================  =====================================================
+ECO sign-off, run again           result
+================================  =====================================================
+``fmtrig_125_eco`` (8.0 ns)       SIGNOFF PASS, 31 checks: setup +0.265 ns, hold
+                                  +0.071 ns, 43.3 mW
+``fmtrig_compact_eco`` (8.51 ns)  30 checks pass; record fails: ``power_mw`` is not in
+                                  ``runs/signoff.csv``. Setup +0.765 ns, hold
+                                  +0.093 ns, 37.9 mW
+``fmtrig_compact_125_eco``        30 checks pass; record fails as above. Setup
+(8.0 ns)                          +0.255 ns, hold +0.093 ns, recovery +1.900 ns,
+                                  removal +0.186 ns, 40.2 mW
+``fmtrig_eco`` (8.51 ns)          SIGNOFF PASS, 31 checks, run alone after the
+                                  kernel had stopped it: setup +0.775 ns, hold
+                                  +0.071 ns, 40.8 mW
+own checks of both ECO layouts    clock tree (compact: 2.404 ns, 0.453 ns at slow),
+                                  top metal, changed layers (Metal1 to Metal5, Via1
+                                  to Via4; 0 components added, removed or moved),
+                                  scan shift, four-state reset and latency pass
+================================  =====================================================
+
+The record check fails on the derivative's ECO because the interrupted
+run had written its figures into the checkout's ``runs/signoff.csv``
+without ``power_mw``. The four ECO sign-offs were first started together,
+and the kernel stopped ``fmtrig_eco`` for want of memory during their DRC
+(``Out of memory: Killed process``), after its LVS had passed. It was then
+run alone. ``make signoff`` now runs the derivative's sign-offs after the
+released configuration's, two at a time (commit ea6150e).
+
+
 Release 1.4
 -----------
 
