@@ -1,5 +1,5 @@
 diff --git a/rtl/fmtrig.sv b/rtl/fmtrig.sv
-index 8ac8ed6..5022c44 100644
+index 2933ee3..c575ac2 100644
 --- a/rtl/fmtrig.sv
 +++ b/rtl/fmtrig.sv
 @@ -173,6 +173,7 @@ module fmtrig
@@ -40,10 +40,10 @@ index 8ac8ed6..5022c44 100644
    logic [NUM_UNITS-1:0][7:0] lost_count;
    logic                      lost_clear;
 diff --git a/rtl/fmtrig_pkg.sv b/rtl/fmtrig_pkg.sv
-index d8a1ddc..7a8492c 100644
+index 3a35865..66a2dea 100644
 --- a/rtl/fmtrig_pkg.sv
 +++ b/rtl/fmtrig_pkg.sv
-@@ -36,7 +36,9 @@ package fmtrig_pkg;
+@@ -46,7 +46,9 @@ package fmtrig_pkg;
    } unit_cfg_t;
  
    // COMMITTED GLOBAL SETTINGS
@@ -53,7 +53,7 @@ index d8a1ddc..7a8492c 100644
      logic        loop_hold;
      logic        overrange_hold;
      logic        squelch_hold;
-@@ -63,6 +65,7 @@ package fmtrig_pkg;
+@@ -73,6 +75,7 @@ package fmtrig_pkg;
    };
  
    localparam global_cfg_t GLOBAL_CFG_DEFAULT = {
@@ -110,10 +110,10 @@ index 0000000..8b512ea
 +
 +endmodule
 diff --git a/rtl/ring_regs.sv b/rtl/ring_regs.sv
-index 013f14f..27d91be 100644
+index 4a28b8c..9eec361 100644
 --- a/rtl/ring_regs.sv
 +++ b/rtl/ring_regs.sv
-@@ -104,6 +104,7 @@ module ring_regs
+@@ -125,6 +125,7 @@ module ring_regs
            global_work_q.loop_hold      <= write_data[0];
            global_work_q.overrange_hold <= write_data[1];
            global_work_q.squelch_hold   <= write_data[2];
@@ -121,9 +121,9 @@ index 013f14f..27d91be 100644
          end
          ADDR_LOOP_GAIN: begin
            global_work_q.gain_k1 <= write_data[3:0];
-@@ -405,8 +406,8 @@ module ring_regs
+@@ -426,8 +427,8 @@ module ring_regs
        ADDR_UNITS:        read_data = 8'(NUM_UNITS);
-       ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_n, snapshot_busy || snapshot_queued_q,
+       ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_seen_n, snapshot_busy || snapshot_queued_q,
                                        commit_busy || commit_queued_q};
 -      ADDR_LOOP_CTRL:    read_data = {5'd0, global_work_q.squelch_hold, global_work_q.overrange_hold,
 -                                      global_work_q.loop_hold};

@@ -74,12 +74,36 @@ module config_shadow
     .q     (snapshot_sync)
   );
 
+  // RESET COPIES
+  // Both resets assert asynchronously, and the shadows, the acknowledges and
+  // the status holding registers are cleared by neither. The load control
+  // therefore reads copies of the reset levels that change only at clk
+  // edges, two flops each. The transfer registers hold still until the
+  // acknowledge returns, so a load in the cycles before a copy shows its
+  // reset still takes a whole set.
+  logic rst_seen_n;
+  logic ring_rst_seen_n;
+
+  sync_2ff u_rst_copy (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_seen_n)
+  );
+
+  sync_2ff u_ring_rst_copy (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_seen_n)
+  );
+
   // LOAD CONTROL
   // A sample reset alone holds the acknowledges, so that a transfer met by
   // it is performed once the reset ends.
-  assign load_allowed   = rst_n && ring_rst_n;
-  assign follow_toggles = rst_n || !ring_rst_n;
-  assign load_defaults  = !rst_n && !ring_rst_n;
+  assign load_allowed   = rst_seen_n && ring_rst_seen_n;
+  assign follow_toggles = rst_seen_n || !ring_rst_seen_n;
+  assign load_defaults  = !rst_seen_n && !ring_rst_seen_n;
   assign commit_load    = load_allowed && (commit_sync != commit_ack_q);
   assign snapshot_load  = load_allowed && (snapshot_sync != snapshot_ack_q);
 
@@ -128,7 +152,7 @@ module config_shadow
   // is pending or the ring side is in reset, which covers every load and is
   // formed from registers only. The load condition still selects the next
   // state, because it also depends on the sample reset.
-  assign commit_gate_open = !ring_rst_n || (commit_sync != commit_ack_q);
+  assign commit_gate_open = !ring_rst_seen_n || (commit_sync != commit_ack_q);
 
   for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
     logic        window_clk;

@@ -231,9 +231,19 @@ module event_reporter #(
   // open during reset, so that the registers are cleared by a clock edge when
   // a simulation starts in reset without a falling reset edge. The hold path
   // stays, so that test_mode, which opens every gate, changes no function.
+  // The gates take the reset through a copy on clk, because the reset
+  // asserts asynchronously and a gate enable must not change inside a cycle.
+  logic                 rst_seen_n;
   logic [NUM_UNITS-1:0] slot_gate_open;
 
-  assign slot_gate_open = arrival_fire_q | {NUM_UNITS{!rst_n}};
+  sync_2ff u_rst_copy (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_seen_n)
+  );
+
+  assign slot_gate_open = arrival_fire_q | {NUM_UNITS{!rst_seen_n}};
 
   slot_t [NUM_UNITS-1:0] slot_next;
 
@@ -369,7 +379,7 @@ module event_reporter #(
   logic                buffer_gate_open;
 
   assign buffer_next      = evt_ready ? buffer_shift : buffer_hold;
-  assign buffer_gate_open = push || evt_valid_q || !rst_n;
+  assign buffer_gate_open = push || evt_valid_q || !rst_seen_n;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        low_clk;

@@ -91,6 +91,27 @@ module ring_regs
   logic [NUM_UNITS-1:0][7:0]     unit_read;
   logic [12:0]                   post_clamped;
 
+  // RESET COPIES
+  // Both resets assert asynchronously. The clock gate enables and the
+  // SAMPLE_RESET readback take them through copies on ring_clk, so that
+  // neither changes inside a cycle.
+  logic ring_rst_seen_n;
+  logic sample_rst_seen_n;
+
+  sync_2ff u_ring_rst_copy (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_seen_n)
+  );
+
+  sync_2ff u_sample_rst_copy (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (sample_rst_n),
+    .q     (sample_rst_seen_n)
+  );
+
   // WORKING REGISTERS
   assign unit_page  = address[7:4] - PAGE_FIRST_UNIT;
   assign unit_space = (address[7:4] >= PAGE_FIRST_UNIT);
@@ -144,8 +165,8 @@ module ring_regs
 
     assign unit_write           = write && unit_space && (unit_page == 4'(u));
     assign unit_armed           = write_armed && unit_space && (unit_page == 4'(u));
-    assign unit_window_open[u]  = (unit_armed && (address[3:0] <= 4'h4)) || !ring_rst_n;
-    assign unit_qualify_open[u] = (unit_armed && (address[3:0] >= 4'h5) && (address[3:0] <= 4'h8)) || !ring_rst_n;
+    assign unit_window_open[u]  = (unit_armed && (address[3:0] <= 4'h4)) || !ring_rst_seen_n;
+    assign unit_qualify_open[u] = (unit_armed && (address[3:0] >= 4'h5) && (address[3:0] <= 4'h8)) || !ring_rst_seen_n;
 
     clock_gate u_window_gate (
       .clk         (ring_clk),
@@ -340,7 +361,7 @@ module ring_regs
   logic [4:0] status_clk;
   logic       status_gate_open;
 
-  assign status_gate_open = snapshot_end || !ring_rst_n;
+  assign status_gate_open = snapshot_end || !ring_rst_seen_n;
 
   for (genvar g = 0; g < 5; g++) begin : g_status_gate
     clock_gate u_gate (
@@ -403,7 +424,7 @@ module ring_regs
     case (address)
       ADDR_ID:           read_data = BLOCK_ID;
       ADDR_UNITS:        read_data = 8'(NUM_UNITS);
-      ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_n, snapshot_busy || snapshot_queued_q,
+      ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_seen_n, snapshot_busy || snapshot_queued_q,
                                       commit_busy || commit_queued_q};
       ADDR_LOOP_CTRL:    read_data = {5'd0, global_work_q.squelch_hold, global_work_q.overrange_hold,
                                       global_work_q.loop_hold};
