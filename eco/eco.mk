@@ -9,13 +9,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(sort $(wildcard rtl/* tb/*)) design.json
 ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN_JSON)'))['files']))")
 
-# The base RTL of each configuration was frozen with its first routed
-# database: the released one at 23f3610, the compact derivative at 599d680.
-ifeq ($(VARIANT),compact)
-ECO_FREEZE := 599d680
-else
-ECO_FREEZE := 23f3610
-endif
+# Both configurations' base RTL is frozen at the reset load control change,
+# which was laid out anew in each.
+ECO_FREEZE := 2d40aa6
 PATCH ?= patch
 
 .PHONY: eco-src eco-synth eco-base-unchanged
