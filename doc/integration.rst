@@ -71,9 +71,11 @@ Resets
   region of the sample domain (recovery and removal), for this reason.
 * ``ring_rst_n`` is asynchronous.
 * At power-up both resets must be asserted together for at least 4
-  ``ring_clk`` cycles with both clocks running. That is the only way the
-  committed settings receive their defaults. Other minimum lengths are in
-  the specification's reset table.
+  ``ring_clk`` cycles with both clocks running. The committed settings
+  receive their defaults only when the two resets count as together: they
+  overlap, or one is asserted before the second rising edge of ``clk``
+  after the other is released. A reset of one domain alone keeps them.
+  Other minimum lengths are in the specification's reset table.
 
 Register ring
 -------------
@@ -144,13 +146,14 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision of release 1.2 is the RTL of commit f985470, and
-  that of release 1.3 the RTL of commit 23f3610. The latter has
-  the function of the RTL frozen at commit 73ab98e, with the clock gates of
-  release 1.1 and the timing changes of release 1.3 (six reset
+* The base revision of release 1.5 is the RTL of commit 2d40aa6 in both
+  memory configurations (releases 1.2 and 1.3 took f985470 and 23f3610).
+  It has the function of the RTL frozen at commit 73ab98e, with the clock
+  gates of release 1.1, the timing changes of release 1.3 (six reset
   synchronizers, decoded loop gains, the reporter's precedence matrix and
-  the CORDIC stage). LOOP_CTRL bits 7 to 3 are reserved, read as 0 and
-  ignore writes.
+  the CORDIC stage) and the reset load control of release 1.5 (copies of
+  the reset levels on each clock). LOOP_CTRL bits 7 to 3 are reserved,
+  read as 0 and ignore writes.
 * The ECO revision adds the hop hold (specification, hop hold). LOOP_CTRL
   bits 7 to 3 hold HOP_HOLD, the number of valid samples (0 to 31) for which
   the tracking loop holds its estimate and drift after a frequency-edge
@@ -158,8 +161,8 @@ grid and clock tree. The chip picks one by the views it reads.
   behaves exactly as the base. Software written for the base must keep
   writing 0 to those bits.
 
-The ECO revision is a metal-only change on the base's routed database (from
-release 1.2), so its layout has every cell of the base in its place and
+The ECO revision is a metal-only change on the base's routed database, so
+its layout has every cell of the base in its place and
 differs only in the wiring of Metal1 to Metal5 and Via1 to Via4. Both are built from one
 checkout:
 

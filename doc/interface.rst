@@ -98,7 +98,9 @@ bit is then low, so a frame of any other length than three bytes is never
 written. The master takes a packet as performed only if it returns as
 exactly three bytes with CONSUMED set. A packet cut short by a reset
 upstream, or restarted by the master, is therefore dropped, and the master
-sends it again.
+sends it again. The first byte that a node takes after its reset is
+handled as a header, so the rest of a frame cut by the release is
+forwarded and never performed.
 
 Registers
 ---------
@@ -116,10 +118,16 @@ address    name         access  reset    fields
 =========  ===========  ======  =======  ===============================================
 0x00       ID           R       0x46     block identifier
 0x01       UNITS        R       N        ``NUM_UNITS``
-0x02       COMMIT       W       --       [0] ARM: arm the capture with this commit
+0x02       COMMIT       W       --       [0] ARM: arm the capture with this commit,
+                                         reads as 0
 0x03       SNAPSHOT     W       --       any write requests a status snapshot
 0x03       XFER_STATUS  R       0x00     [0] COMMIT_BUSY, [1] SNAPSHOT_BUSY,
-                                         [2] SAMPLE_RESET (sample domain in reset)
+                                         [2] SAMPLE_RESET (sample domain in reset),
+                                         1 from the second rising edge of
+                                         ``ring_clk`` after the fall of ``rst_n``
+                                         (the third when it falls next to an
+                                         edge) until the fourth rising edge of
+                                         ``ring_clk`` after its rise
 0x04       LOOP_CTRL    RW      0x00     [0] HOLD, [1] OVR_HOLD, [2] SQ_HOLD,
                                          [7:3] reserved in the base revision,
                                          HOP_HOLD in the ECO revision
@@ -183,7 +191,9 @@ buffer or transfer.
   words leave. No word is lost and the order is kept.
 * COMMIT beside a register write: the ring carries one packet at a time.
   A COMMIT applies the working registers as written by every packet
-  performed before it. A write after the COMMIT waits for the next one.
+  performed before it. A write after the COMMIT waits for the next one,
+  unless the COMMIT is queued: a queued COMMIT takes the working registers
+  as they are when it starts.
 * A ring write during capture or readout changes only the working copy. A
   COMMIT during capture changes the trigger settings from its load cycle
   on. The post-trigger count used is the one in force when the triggering
@@ -199,7 +209,8 @@ buffer or transfer.
   specification. In short, a COMMIT is applied whole or not at all, a
   ring reset alone changes the committed set only by completing a COMMIT
   already under way, and a COMMIT or SNAPSHOT that meets a sample reset is
-  performed after that reset.
+  performed after that reset, unless its load falls in the first two or
+  three cycles of the reset.
 
 Compact derivative
 ------------------

@@ -31,7 +31,7 @@ clock          period                use
 The block is sold in two speed grades from one layout: 117.5 MHz
 (8.510 ns) and 125 MHz (8.000 ns). Every function, latency and budget in
 ns below is the same in both, and the layout is closed at 8.000 ns. The
-clocks are asynchronous. In scan shift (mode ``shift``) both run at
+clocks are asynchronous and run continuously. In scan shift (mode ``shift``) both run at
 40 ns. The block accepts one sample in every ``clk`` cycle with every unit
 enabled, so its throughput is 117.5 MS/s or 125 MS/s. ``NUM_UNITS`` sets the number of
 trigger units (4 to 12). The hardened block has ``NUM_UNITS`` = 8, the
@@ -198,8 +198,10 @@ The enable (the unit's CTRL bit 0 in the committed set) drives the unit's
 clock gate. The gate closes one cycle after the enable falls, and that
 cycle clears every register of the unit (compare bits, active, count,
 fired, armed, hop flag and fire) whether or not a sample is valid. A unit
-that is enabled again starts a fresh qualification. The combiner and the
-reporter AND each fire with its unit's enable.
+that is enabled again starts a fresh qualification. Its first sample is
+the one that enters S14 at the edge after the COMMIT's load. The sample
+that entered S14 at the load edge is not seen, and neither is its hop.
+The combiner and the reporter AND each fire with its unit's enable.
 
 Combiner (S16)
 ~~~~~~~~~~~~~~
@@ -236,7 +238,9 @@ is in the mask.
 * The arbiter serves the lowest-numbered group that has a pending slot.
   Within a group it round-robins: it grants the first pending unit of that
   group after the unit it last granted in that group, counting upward and
-  wrapping. After reset each group starts at unit 0. Groups are ordered at
+  wrapping. After reset each group grants its lowest-numbered pending unit
+  first. A pending slot competes in the group recorded with its event.
+  Groups are ordered at
   fixed priority and units within a group take turns, the hybrid order of
   "Proposal of a Novel Hybrid Arbitration Policy for the Effective Bus
   Utilization Control" (Lee and Yoon, 2010).
@@ -285,8 +289,8 @@ Readout
 In DONE, ``readout`` reads all 6,144 words, oldest first: from the write
 index after the last written word, wrapping. ``rd_last`` marks the last
 word, which is the last one written. A word leaves at a rising edge at
-which ``rd_valid`` and ``rd_ready`` are both high. When the last word
-leaves, the capture returns to IDLE.
+which ``rd_valid`` and ``rd_ready`` are both high. The capture returns
+to IDLE at the edge after the one at which the last word leaves.
 
 Reads are issued against credits into an 8-entry output buffer beside the
 port (the head register and seven words), so no word is lost while
@@ -402,14 +406,16 @@ COMMIT transfer
   synchronized toggle differs from its acknowledge bit, it loads the
   shadow registers from the transfer register in one cycle, issues the arm
   request if ARM was set, and copies the toggle into the acknowledge bit.
+  The capture takes the arm request at the edge after the load, and arms
+  if it is in IDLE in the cycle between them.
 * The ring side synchronizes the acknowledge bit. The transfer ends when
   it equals the toggle. A transfer ends within 6 ``ring_clk`` cycles of
   the COMMIT write when the sample domain is out of reset.
 * A COMMIT that arrives while a transfer is under way is queued (one
   deep, ARM bits ORed) and started when the transfer ends, with the
-  working registers as they are then. COMMIT writes at least 8
-  ``ring_clk`` cycles apart each apply exactly the registers of their own
-  write.
+  working registers as they are then. While the sample domain is out of
+  reset, COMMIT writes at least 8 ``ring_clk`` cycles apart each apply
+  exactly the registers of their own write.
 * XFER_STATUS shows a transfer under way or queued.
 * The loop gains K1 and K2 are also held decoded, one-hot, in
   ``gain_k1_select_shadow_q`` and ``gain_k2_select_shadow_q``. They are
@@ -469,22 +475,41 @@ reset                    effect
 ``rst_n`` alone          The sample pipeline, loop, units, reporter
                          (slots, buffer and lost counts), timestamp,
                          capture state and write index, and the readout
-                         buffer are cleared. The committed set is kept, because the
-                         shadow registers and their load control are
-                         outside this reset. A COMMIT or SNAPSHOT that
-                         arrives or is under way during the reset is
-                         applied after it ends. The SRAM contents are kept.
+                         buffer are cleared. The committed set is kept,
+                         because the shadow registers and their load
+                         control are outside this reset. A COMMIT or
+                         SNAPSHOT whose load falls in the load control's
+                         first cycles of the reset (below) is applied
+                         whole at that load, but its ARM is dropped and
+                         the status of that SNAPSHOT is undefined. Any
+                         other COMMIT or SNAPSHOT that arrives or is under
+                         way during the reset is applied after it ends.
+                         The SRAM contents are kept.
 ``ring_rst_n`` alone     The ring node and the working registers return to
                          their defaults and queued transfers are dropped.
                          The sample domain stays on its last COMMIT: while
-                         it sees the ring reset, it blocks loads and
-                         copies the synchronized toggles into its
-                         acknowledge bits. A COMMIT under way is applied
-                         whole or not at all, because the transfer
-                         register is never reset.
+                         its load control sees the ring reset, it blocks
+                         loads and copies the synchronized toggles into
+                         its acknowledge bits. A COMMIT under way is
+                         applied whole, ARM included, or not at all,
+                         because the transfer register is never reset.
 both together            The committed set returns to its defaults, in
-                         addition to the above.
+                         addition to the above. The two resets count as
+                         together, and return the committed set to its
+                         defaults, when they overlap or when one is
+                         asserted before the second rising edge of ``clk``
+                         after the other is released.
 =======================  ==============================================
+
+The load control of both transfers on the sample side reads each reset
+through a copy of two flip-flops on ``clk``, so that a reset that falls
+inside a cycle never loads part of a set. The copy follows the reset's
+synchronizer two rising edges of ``clk`` late, in assertion (three when
+the reset falls next to an edge) and in release. After a release of
+``rst_n`` by a chip register, loads resume at the fifth rising edge of
+``clk``. A load at an edge before the copy shows the reset is performed as
+outside it. It takes a whole set, because the transfer registers hold
+still until their acknowledge returns.
 
 While a reset is asserted, and until it is released, no port of its domain
 accepts a transfer: ``iq_valid`` and ``ring_in_frame`` are ignored, and
@@ -505,6 +530,10 @@ reset                       minimum assertion
 both (defaults loaded)      both asserted together for 4 ``ring_clk``
                             cycles
 ==========================  ==========================================
+
+A shorter overlap, or resets that count as together without
+overlapping, also load the defaults, but only the lengths above clear
+every pipeline and handshake.
 
 At power-up both resets must be asserted together for that time, since the
 committed set has no other reset.
@@ -898,7 +927,8 @@ the gate only saves the clock and decides nothing that a port sees. With
 ``test_mode`` high every gate is open, the registers still hold by their
 load conditions, and scan shift reaches every flip-flop. A gate in front of
 registers with an asynchronous reset is also open while that reset is
-asserted.
+asserted, as a copy of two flip-flops on the gate's clock shows it, so
+that the enable never changes inside a cycle.
 
 No gate clocks more than 38 registers, so that a gated branch has one
 level of leaf buffers below its gate, as a bank gate has. Each gate is
