@@ -125,9 +125,9 @@ address    name         access  reset    fields
                                          [2] SAMPLE_RESET (sample domain in reset),
                                          1 from the second rising edge of
                                          ``ring_clk`` after the fall of ``rst_n``
-                                         (the third when it falls next to an
-                                         edge) until the fourth rising edge of
-                                         ``ring_clk`` after its rise
+                                         until the fourth after its rise, each
+                                         one edge later for a change next to
+                                         an edge
 0x04       LOOP_CTRL    RW      0x00     [0] HOLD, [1] OVR_HOLD, [2] SQ_HOLD,
                                          [7:3] reserved in the base revision,
                                          HOP_HOLD in the ECO revision
