@@ -402,8 +402,8 @@ COMMIT transfer
   transfer register in the ``ring_clk`` domain and toggles the commit
   toggle. The transfer register then stays unchanged until the transfer
   ends.
-* The sample side synchronizes the toggle with two flip-flops. When the
-  synchronized toggle differs from its acknowledge bit, it loads the
+* The sample side synchronizes the toggle with two flip-flops and
+  registers it once more. When the registered toggle differs from its acknowledge bit, it loads the
   shadow registers from the transfer register in one cycle, issues the arm
   request if ARM was set, and copies the toggle into the acknowledge bit.
   The capture takes the arm request at the edge after the load, and arms
@@ -510,6 +510,14 @@ the reset falls next to an edge) and in release. After a release of
 ``clk``. A load at an edge before the copy shows the reset is performed as
 outside it. It takes a whole set, because the transfer registers hold
 still until their acknowledge returns.
+
+On the ring side the transfer handshake (toggles, queue flags and the
+acknowledge synchronizers) is reset through a copy of ``ring_rst_n`` on
+``ring_clk`` in the same way, so that no transfer starts in the middle of
+a cycle. A ring reset can still cut a start at the ``ring_clk`` edge at
+which it asserts, and change a toggle there. The third register on each
+toggle makes the sample side see the ring reset's copy no later than that
+change, so the transfer register is never loaded then.
 
 While a reset is asserted, and until it is released, no port of its domain
 accepts a transfer: ``iq_valid`` and ``ring_in_frame`` are ignored, and

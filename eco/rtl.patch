@@ -110,10 +110,10 @@ index 0000000..8b512ea
 +
 +endmodule
 diff --git a/rtl/ring_regs.sv b/rtl/ring_regs.sv
-index 4a28b8c..9eec361 100644
+index 950ac16..4b72dca 100644
 --- a/rtl/ring_regs.sv
 +++ b/rtl/ring_regs.sv
-@@ -125,6 +125,7 @@ module ring_regs
+@@ -131,6 +131,7 @@ module ring_regs
            global_work_q.loop_hold      <= write_data[0];
            global_work_q.overrange_hold <= write_data[1];
            global_work_q.squelch_hold   <= write_data[2];
@@ -121,7 +121,7 @@ index 4a28b8c..9eec361 100644
          end
          ADDR_LOOP_GAIN: begin
            global_work_q.gain_k1 <= write_data[3:0];
-@@ -426,8 +427,8 @@ module ring_regs
+@@ -432,8 +433,8 @@ module ring_regs
        ADDR_UNITS:        read_data = 8'(NUM_UNITS);
        ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_seen_n, snapshot_busy || snapshot_queued_q,
                                        commit_busy || commit_queued_q};

@@ -51,6 +51,8 @@ module config_shadow
   logic                          commit_loaded_q;
   logic                          commit_sync;
   logic                          snapshot_sync;
+  logic                          commit_seen_q;
+  logic                          snapshot_seen_q;
   logic                          load_allowed;
   logic                          follow_toggles;
   logic                          load_defaults;
@@ -73,6 +75,15 @@ module config_shadow
     .d     (snapshot_toggle),
     .q     (snapshot_sync)
   );
+
+  // One more stage behind each synchronizer. A ring reset can change a
+  // toggle from the ring_clk edge at which it asserts (a start cut by the
+  // reset), and the load control must see the reset's copy below no later
+  // than that change.
+  always_ff @(posedge clk) begin
+    commit_seen_q   <= commit_sync;
+    snapshot_seen_q <= snapshot_sync;
+  end
 
   // RESET COPIES
   // Both resets assert asynchronously, and the shadows, the acknowledges and
@@ -104,13 +115,13 @@ module config_shadow
   assign load_allowed   = rst_seen_n && ring_rst_seen_n;
   assign follow_toggles = rst_seen_n || !ring_rst_seen_n;
   assign load_defaults  = !rst_seen_n && !ring_rst_seen_n;
-  assign commit_load    = load_allowed && (commit_sync != commit_ack_q);
-  assign snapshot_load  = load_allowed && (snapshot_sync != snapshot_ack_q);
+  assign commit_load    = load_allowed && (commit_seen_q != commit_ack_q);
+  assign snapshot_load  = load_allowed && (snapshot_seen_q != snapshot_ack_q);
 
   always_ff @(posedge clk) begin
     if (follow_toggles) begin
-      commit_ack_q   <= commit_sync;
-      snapshot_ack_q <= snapshot_sync;
+      commit_ack_q   <= commit_seen_q;
+      snapshot_ack_q <= snapshot_seen_q;
     end
   end
 
@@ -152,7 +163,7 @@ module config_shadow
   // is pending or the ring side is in reset, which covers every load and is
   // formed from registers only. The load condition still selects the next
   // state, because it also depends on the sample reset.
-  assign commit_gate_open = !ring_rst_seen_n || (commit_sync != commit_ack_q);
+  assign commit_gate_open = !ring_rst_seen_n || (commit_seen_q != commit_ack_q);
 
   for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
     logic        window_clk;
@@ -206,7 +217,7 @@ module config_shadow
   // As for the shadows, the load condition selects the next state.
   logic [4:0] status_clk;
 
-  assign snapshot_gate_open = snapshot_sync != snapshot_ack_q;
+  assign snapshot_gate_open = snapshot_seen_q != snapshot_ack_q;
 
   for (genvar g = 0; g < 5; g++) begin : g_status_gate
     clock_gate u_gate (

@@ -94,9 +94,13 @@ module ring_regs
   // RESET COPIES
   // Both resets assert asynchronously. The clock gate enables and the
   // SAMPLE_RESET readback take them through copies on ring_clk, so that
-  // neither changes inside a cycle.
+  // neither changes inside a cycle. The transfer handshake is reset by the
+  // ring reset's copy for the same reason: a busy flag that fell inside a
+  // cycle could start a transfer and load the transfer register in part
+  // while the sample side loads it.
   logic ring_rst_seen_n;
   logic sample_rst_seen_n;
+  logic handshake_rst_n;
 
   sync_2ff u_ring_rst_copy (
     .clk   (ring_clk),
@@ -111,6 +115,8 @@ module ring_regs
     .d     (sample_rst_n),
     .q     (sample_rst_seen_n)
   );
+
+  assign handshake_rst_n = test_mode ? ring_rst_n : ring_rst_seen_n;
 
   // WORKING REGISTERS
   assign unit_page  = address[7:4] - PAGE_FIRST_UNIT;
@@ -245,7 +251,7 @@ module ring_regs
   // COMMIT, RING SIDE
   sync_2ff u_commit_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (commit_ack),
     .q     (commit_ack_sync)
   );
@@ -254,8 +260,8 @@ module ring_regs
   assign commit_busy  = commit_toggle_q ^ commit_ack_sync;
   assign commit_start = (commit_write || commit_queued_q) && !commit_busy;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       commit_toggle_q     <= 1'b0;
       commit_queued_q     <= 1'b0;
       commit_queued_arm_q <= 1'b0;
@@ -329,7 +335,7 @@ module ring_regs
   // SNAPSHOT, RING SIDE
   sync_2ff u_snapshot_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_sync)
   );
@@ -339,8 +345,8 @@ module ring_regs
   assign snapshot_end   = snapshot_pending_q && !snapshot_busy;
   assign snapshot_start = (snapshot_write || snapshot_queued_q) && !snapshot_busy;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       snapshot_toggle_q  <= 1'b0;
       snapshot_queued_q  <= 1'b0;
       snapshot_pending_q <= 1'b0;

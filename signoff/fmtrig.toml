@@ -62,7 +62,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n", "rst_n"]
-reason = "each reset enters the other clock domain only through a reset synchronizer of that domain, and the COMMIT and SNAPSHOT load control and every clock gate enable read the resets through two-flop copies on their own clock, so no load, acknowledge or gate decision changes inside a cycle (specification, resets)"
+reason = "each reset enters the other clock domain only through a reset synchronizer of that domain, and the COMMIT and SNAPSHOT load control and every clock gate enable read the resets through two-flop copies on their own clock, and the ring side's transfer handshake is reset through such a copy, so loads, acknowledges and gate enables change only at clock edges and a transfer start cut by a ring reset is never loaded (specification, resets)"
 
 [[crossing]]
 scheme = "other"
