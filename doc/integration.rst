@@ -146,7 +146,7 @@ Revisions
 The block is delivered in two revisions with the same pins, outline, power
 grid and clock tree. The chip picks one by the views it reads.
 
-* The base revision of release 1.5 is the RTL of commit 2d40aa6 in both
+* The base revision of release 1.5 is the RTL of commit a7a3b72 in both
   memory configurations (releases 1.2 and 1.3 took f985470 and 23f3610).
   It has the function of the RTL frozen at commit 73ab98e, with the clock
   gates of release 1.1, the timing changes of release 1.3 (six reset

@@ -11,7 +11,7 @@ ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(EC
 
 # Both configurations' base RTL is frozen at the reset load control change,
 # which was laid out anew in each.
-ECO_FREEZE := 2d40aa6
+ECO_FREEZE := a7a3b72
 PATCH ?= patch
 
 .PHONY: eco-src eco-synth eco-base-unchanged
