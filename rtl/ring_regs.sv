@@ -91,6 +91,33 @@ module ring_regs
   logic [NUM_UNITS-1:0][7:0]     unit_read;
   logic [12:0]                   post_clamped;
 
+  // RESET COPIES
+  // Both resets assert asynchronously. The clock gate enables and the
+  // SAMPLE_RESET readback take them through copies on ring_clk, so that
+  // neither changes inside a cycle. The transfer handshake is reset by the
+  // ring reset's copy for the same reason: a busy flag that fell inside a
+  // cycle could start a transfer and load the transfer register in part
+  // while the sample side loads it.
+  logic ring_rst_seen_n;
+  logic sample_rst_seen_n;
+  logic handshake_rst_n;
+
+  sync_2ff u_ring_rst_copy (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_seen_n)
+  );
+
+  sync_2ff u_sample_rst_copy (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (sample_rst_n),
+    .q     (sample_rst_seen_n)
+  );
+
+  assign handshake_rst_n = test_mode ? ring_rst_n : ring_rst_seen_n;
+
   // WORKING REGISTERS
   assign unit_page  = address[7:4] - PAGE_FIRST_UNIT;
   assign unit_space = (address[7:4] >= PAGE_FIRST_UNIT);
@@ -144,8 +171,8 @@ module ring_regs
 
     assign unit_write           = write && unit_space && (unit_page == 4'(u));
     assign unit_armed           = write_armed && unit_space && (unit_page == 4'(u));
-    assign unit_window_open[u]  = (unit_armed && (address[3:0] <= 4'h4)) || !ring_rst_n;
-    assign unit_qualify_open[u] = (unit_armed && (address[3:0] >= 4'h5) && (address[3:0] <= 4'h8)) || !ring_rst_n;
+    assign unit_window_open[u]  = (unit_armed && (address[3:0] <= 4'h4)) || !ring_rst_seen_n;
+    assign unit_qualify_open[u] = (unit_armed && (address[3:0] >= 4'h5) && (address[3:0] <= 4'h8)) || !ring_rst_seen_n;
 
     clock_gate u_window_gate (
       .clk         (ring_clk),
@@ -224,7 +251,7 @@ module ring_regs
   // COMMIT, RING SIDE
   sync_2ff u_commit_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (commit_ack),
     .q     (commit_ack_sync)
   );
@@ -233,8 +260,8 @@ module ring_regs
   assign commit_busy  = commit_toggle_q ^ commit_ack_sync;
   assign commit_start = (commit_write || commit_queued_q) && !commit_busy;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       commit_toggle_q     <= 1'b0;
       commit_queued_q     <= 1'b0;
       commit_queued_arm_q <= 1'b0;
@@ -308,7 +335,7 @@ module ring_regs
   // SNAPSHOT, RING SIDE
   sync_2ff u_snapshot_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_sync)
   );
@@ -318,8 +345,8 @@ module ring_regs
   assign snapshot_end   = snapshot_pending_q && !snapshot_busy;
   assign snapshot_start = (snapshot_write || snapshot_queued_q) && !snapshot_busy;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       snapshot_toggle_q  <= 1'b0;
       snapshot_queued_q  <= 1'b0;
       snapshot_pending_q <= 1'b0;
@@ -340,7 +367,7 @@ module ring_regs
   logic [4:0] status_clk;
   logic       status_gate_open;
 
-  assign status_gate_open = snapshot_end || !ring_rst_n;
+  assign status_gate_open = snapshot_end || !ring_rst_seen_n;
 
   for (genvar g = 0; g < 5; g++) begin : g_status_gate
     clock_gate u_gate (
@@ -403,7 +430,7 @@ module ring_regs
     case (address)
       ADDR_ID:           read_data = BLOCK_ID;
       ADDR_UNITS:        read_data = 8'(NUM_UNITS);
-      ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_n, snapshot_busy || snapshot_queued_q,
+      ADDR_SNAPSHOT:     read_data = {5'd0, !sample_rst_seen_n, snapshot_busy || snapshot_queued_q,
                                       commit_busy || commit_queued_q};
       ADDR_LOOP_CTRL:    read_data = {5'd0, global_work_q.squelch_hold, global_work_q.overrange_hold,
                                       global_work_q.loop_hold};
