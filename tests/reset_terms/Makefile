@@ -21,7 +21,7 @@ RELEASED := $(call design_files,$(ROOT)/design.json) $(SRAM)/RM_IHPSG13_1P_512x3
 COMPACT := $(call design_files,$(ROOT)/design_compact.json) $(SRAM)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
 COMPACT_DEFINES := $(call design_defines,$(ROOT)/design_compact.json)
 
-.PHONY: check
+.PHONY: check check-bad
 
 # Every run is reported before the check fails
 check: $(BUILD)/released/reset_terms_tb.vvp $(BUILD)/compact/reset_terms_tb.vvp
@@ -47,3 +47,21 @@ $(BUILD)/released/reset_terms_tb.vvp: $(TB) $(MODELS) $(RELEASED)
 $(BUILD)/compact/reset_terms_tb.vvp: $(TB) $(MODELS) $(COMPACT)
 	@mkdir -p $(@D)
 	$(IVERILOG) $(FLAGS) $(COMPACT_DEFINES) -o $@ $(MODELS) $(COMPACT) $(TB) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+# The load control reads the raw reset levels again, as before the copies
+# were added. The bench must fail on this copy.
+BAD := $(BUILD)/bad_load_control
+
+check-bad: $(BAD)/reset_terms_tb.vvp
+	@$(VVP) -n $< +seed=1 > $(BAD)/seed_1.log 2>&1 || true
+	@grep "BENCH FAIL" $(BAD)/seed_1.log | head -n 4
+	@if grep -q "BENCH FAIL" $(BAD)/seed_1.log; then echo "raw reset levels in the load control caught"; \
+	else echo "raw reset levels in the load control not caught"; exit 1; fi
+
+$(BAD)/config_shadow.sv: $(ROOT)/rtl/config_shadow.sv
+	@mkdir -p $(@D)
+	sed "/assign \(load_allowed\|follow_toggles\|load_defaults\|commit_gate_open\) /s/rst_seen_n/rst_n/g" $< > $@
+	@if cmp -s $< $@; then echo "the broken copy is unchanged"; exit 1; fi
+
+$(BAD)/reset_terms_tb.vvp: $(TB) $(MODELS) $(RELEASED) $(BAD)/config_shadow.sv
+	$(IVERILOG) $(FLAGS) -o $@ $(MODELS) $(filter-out %/config_shadow.sv,$(RELEASED)) $(BAD)/config_shadow.sv $(TB) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }

@@ -6,7 +6,7 @@ module reset_terms_tb;
   localparam real CLK_PERIOD_NS  = 8.51;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RELEASE_NS     = 0.2;      // clock to output of the chip's reset register
-  localparam int  PRINT_LIMIT    = 2;        // lines printed for each term
+  localparam int  PRINT_LIMIT    = 2;        // lines printed for each term and check
 
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
@@ -113,93 +113,254 @@ module reset_terms_tb;
   always @(negedge ring_rst_n) ring_rst_fall_time = $realtime;
 
   // WATCHED TERMS
-  localparam int TERMS = 17;
+  // A term may change only in the time step of a rising edge of its own
+  // clock. The exceptions below are changes in the time step in which a
+  // reset asserts, and only where everything the term feeds is cleared by
+  // that same reset.
+  typedef enum int {
+    ALLOW_NONE,
+    ALLOW_RST,          // any change as rst_n asserts
+    ALLOW_RING,         // any change as ring_rst_n asserts
+    ALLOW_RING_FALL     // a fall from 1 to 0 as ring_rst_n asserts
+  } allowance_t;
 
-  string term_name [TERMS] = '{
-    "u_config_shadow.load_allowed",
-    "u_config_shadow.follow_toggles",
-    "u_config_shadow.load_defaults",
-    "u_config_shadow.commit_load",
-    "u_config_shadow.snapshot_load",
-    "u_config_shadow.commit_gate_open",
-    "u_config_shadow.snapshot_gate_open",
-    "u_config_shadow.arm",
-    "u_config_shadow.lost_clear",
-    "u_event_reporter.slot_gate_open",
-    "u_event_reporter.buffer_gate_open",
-    "u_ring_regs.unit_window_open",
-    "u_ring_regs.unit_qualify_open",
-    "u_ring_regs.status_gate_open",
-    "u_ring_regs.read_data",
-    "u_ring_regs.commit_start",
-    "u_ring_regs.snapshot_start"
-  };
+  localparam int TERMS = 26;
 
-  bit term_on_ring [TERMS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+  string      term_name [TERMS];
+  bit         term_on_ring [TERMS];
+  allowance_t term_allowance [TERMS];
 
-  int  term_changes [TERMS];
-  int  term_faults [TERMS];
-  int  changes_checked = 0;
-  int  faults = 0;
-  int  printed = 0;
-  bit  checks_on = 1'b0;
+  task automatic set_term(input int t, input string name, input bit on_ring, input allowance_t allowance);
+    term_name[t]      = name;
+    term_on_ring[t]   = on_ring;
+    term_allowance[t] = allowance;
+  endtask
+
+  initial begin
+    // Sample load control and the copies it reads
+    set_term(0,  "u_config_shadow.load_allowed",       1'b0, ALLOW_NONE);
+    set_term(1,  "u_config_shadow.follow_toggles",     1'b0, ALLOW_NONE);
+    set_term(2,  "u_config_shadow.load_defaults",      1'b0, ALLOW_NONE);
+    set_term(3,  "u_config_shadow.commit_load",        1'b0, ALLOW_NONE);
+    set_term(4,  "u_config_shadow.snapshot_load",      1'b0, ALLOW_NONE);
+    set_term(5,  "u_config_shadow.commit_gate_open",   1'b0, ALLOW_NONE);
+    set_term(6,  "u_config_shadow.snapshot_gate_open", 1'b0, ALLOW_NONE);
+    set_term(7,  "u_config_shadow.lost_clear",         1'b0, ALLOW_NONE);
+    set_term(8,  "u_config_shadow.rst_seen_n",         1'b0, ALLOW_NONE);
+    set_term(9,  "u_config_shadow.ring_rst_seen_n",    1'b0, ALLOW_NONE);
+    set_term(10, "u_config_shadow.commit_seen_q",      1'b0, ALLOW_NONE);
+    set_term(11, "u_config_shadow.snapshot_seen_q",    1'b0, ALLOW_NONE);
+
+    // arm falls with commit_loaded_q, which rst_n clears, and it feeds only
+    // the capture control, which rst_n clears as well
+    set_term(12, "u_config_shadow.arm",                1'b0, ALLOW_RST);
+
+    // Reporter gates. Both enables follow arrival, pending and valid
+    // registers that rst_n clears, and so does every register behind the gates.
+    set_term(13, "u_event_reporter.slot_gate_open",    1'b0, ALLOW_RST);
+    set_term(14, "u_event_reporter.buffer_gate_open",  1'b0, ALLOW_RST);
+    set_term(15, "u_event_reporter.rst_seen_n",        1'b0, ALLOW_NONE);
+
+    // Working register gates. write_armed comes from the ring node, which
+    // ring_rst_n clears, as it clears the gated registers.
+    set_term(16, "u_ring_regs.unit_window_open",       1'b1, ALLOW_RING);
+    set_term(17, "u_ring_regs.unit_qualify_open",      1'b1, ALLOW_RING);
+    set_term(18, "u_ring_regs.status_gate_open",       1'b1, ALLOW_NONE);
+
+    // The readback feeds only the ring node, which ring_rst_n clears. Its
+    // SAMPLE_RESET bit must come from the copy, so never at rst_n.
+    set_term(19, "u_ring_regs.read_data",              1'b1, ALLOW_RING);
+
+    // A start is cut as ring_rst_n asserts, because the ring node's write
+    // term falls with it. A start must never appear there.
+    set_term(20, "u_ring_regs.commit_start",           1'b1, ALLOW_RING_FALL);
+    set_term(21, "u_ring_regs.snapshot_start",         1'b1, ALLOW_RING_FALL);
+    set_term(22, "u_ring_regs.commit_gate_open",       1'b1, ALLOW_RING_FALL);
+
+    // Ring handshake reset and the ring side copies
+    set_term(23, "u_ring_regs.handshake_rst_n",        1'b1, ALLOW_NONE);
+    set_term(24, "u_ring_regs.ring_rst_seen_n",        1'b1, ALLOW_NONE);
+    set_term(25, "u_ring_regs.sample_rst_seen_n",      1'b1, ALLOW_NONE);
+  end
+
+  // A term is judged once per time step, on its value before and after the
+  // step, because a reset can move a term more than once in one step (the
+  // readback through the address register and then the register it selects).
+  // The step is closed when the term next changes, or at the end of the run.
+  logic [31:0] term_value [TERMS];
+  logic [31:0] step_start [TERMS];
+  realtime     step_time [TERMS];
+  bit          step_open [TERMS];
+  bit          step_on_edge [TERMS];
+  bit          step_at_rst [TERMS];
+  bit          step_at_ring [TERMS];
+  int          term_changes [TERMS];
+  int          term_allowed [TERMS];
+  int          term_faults [TERMS];
+  int          allowance_used [4];
+  int          changes_checked = 0;
+  int          faults = 0;
+  int          printed = 0;
+  bit          checks_on = 1'b0;
 
   initial begin
     for (int t = 0; t < TERMS; t++) begin
+      term_value[t]   = 'x;
+      step_time[t]    = -1.0;
+      step_open[t]    = 1'b0;
       term_changes[t] = 0;
+      term_allowed[t] = 0;
       term_faults[t]  = 0;
+    end
+    for (int a = 0; a < 4; a++) begin
+      allowance_used[a] = 0;
     end
   end
 
-  // A change is legal only in the time step of a rising edge of the term's
-  // own clock. The edge recorders run in the active region of that step,
-  // ahead of every register update, so they are current here.
-  task automatic check_term(input int t);
-    realtime last_edge;
-    string   clock_name;
-    string   cause;
-    if (checks_on) begin
+  function automatic string allowance_text(input allowance_t allowance);
+    case (allowance)
+      ALLOW_RST:       return "at rst_n assertion";
+      ALLOW_RING:      return "at ring_rst_n assertion";
+      ALLOW_RING_FALL: return "falling at ring_rst_n assertion";
+      default:         return "";
+    endcase
+  endfunction
+
+  task automatic report_fault(input bit show, input string text);
+    faults++;
+    if (show) begin
+      $display("BENCH FAIL %s", text);
+      printed++;
+    end
+  endtask
+
+  task automatic close_step(input int t);
+    bit    allowed;
+    bit    fell;
+    string clock_name;
+    string cause;
+    if (step_open[t]) begin
+      step_open[t] = 1'b0;
       changes_checked++;
       term_changes[t]++;
-      last_edge  = term_on_ring[t] ? last_ring_edge : last_clk_edge;
-      clock_name = term_on_ring[t] ? "ring_clk" : "clk";
-      if ($realtime != last_edge) begin
-        faults++;
+      fell = (step_start[t] === 32'd1) && (term_value[t] === 32'd0);
+      case (term_allowance[t])
+        ALLOW_RST:       allowed = step_at_rst[t];
+        ALLOW_RING:      allowed = step_at_ring[t];
+        ALLOW_RING_FALL: allowed = step_at_ring[t] && fell;
+        default:         allowed = 1'b0;
+      endcase
+      if (!step_on_edge[t] && allowed) begin
+        term_allowed[t]++;
+        allowance_used[term_allowance[t]]++;
+      end else if (!step_on_edge[t]) begin
         term_faults[t]++;
-        cause = "";
-        if ($realtime == rst_fall_time && $realtime == ring_rst_fall_time) begin
-          cause = " (rst_n and ring_rst_n asserted)";
-        end else if ($realtime == rst_fall_time) begin
-          cause = " (rst_n asserted)";
-        end else if ($realtime == ring_rst_fall_time) begin
-          cause = " (ring_rst_n asserted)";
+        clock_name = term_on_ring[t] ? "ring_clk" : "clk";
+        cause      = "";
+        if (step_at_rst[t] && step_at_ring[t]) begin
+          cause = ", rst_n and ring_rst_n asserted";
+        end else if (step_at_rst[t]) begin
+          cause = ", rst_n asserted";
+        end else if (step_at_ring[t]) begin
+          cause = ", ring_rst_n asserted";
         end
-        if (term_faults[t] <= PRINT_LIMIT) begin
-          $display("BENCH FAIL %s changed at %.3f ns, %.3f ns after the last %s edge%s",
-                   term_name[t], $realtime, $realtime - last_edge, clock_name, cause);
-          printed++;
-        end
+        report_fault(term_faults[t] <= PRINT_LIMIT,
+                     $sformatf("%s changed from 'h%0h to 'h%0h at %.3f ns, away from a %s edge%s",
+                               term_name[t], step_start[t], term_value[t], step_time[t], clock_name,
+                               cause));
       end
     end
   endtask
 
-  always @(dut.u_config_shadow.load_allowed)       check_term(0);
-  always @(dut.u_config_shadow.follow_toggles)     check_term(1);
-  always @(dut.u_config_shadow.load_defaults)      check_term(2);
-  always @(dut.u_config_shadow.commit_load)        check_term(3);
-  always @(dut.u_config_shadow.snapshot_load)      check_term(4);
-  always @(dut.u_config_shadow.commit_gate_open)   check_term(5);
-  always @(dut.u_config_shadow.snapshot_gate_open) check_term(6);
-  always @(dut.u_config_shadow.arm)                check_term(7);
-  always @(dut.u_config_shadow.lost_clear)         check_term(8);
-  always @(dut.u_event_reporter.slot_gate_open)    check_term(9);
-  always @(dut.u_event_reporter.buffer_gate_open)  check_term(10);
-  always @(dut.u_ring_regs.unit_window_open)       check_term(11);
-  always @(dut.u_ring_regs.unit_qualify_open)      check_term(12);
-  always @(dut.u_ring_regs.status_gate_open)       check_term(13);
-  always @(dut.u_ring_regs.read_data)              check_term(14);
-  always @(dut.u_ring_regs.commit_start)           check_term(15);
-  always @(dut.u_ring_regs.snapshot_start)         check_term(16);
+  // The edge and reset recorders run in the active region of their step,
+  // ahead of every register update, so they are current when a term moves.
+  task automatic note_change(input int t, input logic [31:0] value);
+    realtime last_edge;
+    if (checks_on && $realtime != step_time[t]) begin
+      close_step(t);
+      last_edge       = term_on_ring[t] ? last_ring_edge : last_clk_edge;
+      step_open[t]    = 1'b1;
+      step_time[t]    = $realtime;
+      step_start[t]   = term_value[t];
+      step_on_edge[t] = ($realtime == last_edge);
+      step_at_rst[t]  = ($realtime == rst_fall_time);
+      step_at_ring[t] = ($realtime == ring_rst_fall_time);
+    end
+    term_value[t] = value;
+  endtask
+
+  always @(dut.u_config_shadow.load_allowed)       note_change(0,  32'(dut.u_config_shadow.load_allowed));
+  always @(dut.u_config_shadow.follow_toggles)     note_change(1,  32'(dut.u_config_shadow.follow_toggles));
+  always @(dut.u_config_shadow.load_defaults)      note_change(2,  32'(dut.u_config_shadow.load_defaults));
+  always @(dut.u_config_shadow.commit_load)        note_change(3,  32'(dut.u_config_shadow.commit_load));
+  always @(dut.u_config_shadow.snapshot_load)      note_change(4,  32'(dut.u_config_shadow.snapshot_load));
+  always @(dut.u_config_shadow.commit_gate_open)   note_change(5,  32'(dut.u_config_shadow.commit_gate_open));
+  always @(dut.u_config_shadow.snapshot_gate_open) note_change(6,  32'(dut.u_config_shadow.snapshot_gate_open));
+  always @(dut.u_config_shadow.lost_clear)         note_change(7,  32'(dut.u_config_shadow.lost_clear));
+  always @(dut.u_config_shadow.rst_seen_n)         note_change(8,  32'(dut.u_config_shadow.rst_seen_n));
+  always @(dut.u_config_shadow.ring_rst_seen_n)    note_change(9,  32'(dut.u_config_shadow.ring_rst_seen_n));
+  always @(dut.u_config_shadow.commit_seen_q)      note_change(10, 32'(dut.u_config_shadow.commit_seen_q));
+  always @(dut.u_config_shadow.snapshot_seen_q)    note_change(11, 32'(dut.u_config_shadow.snapshot_seen_q));
+  always @(dut.u_config_shadow.arm)                note_change(12, 32'(dut.u_config_shadow.arm));
+  always @(dut.u_event_reporter.slot_gate_open)    note_change(13, 32'(dut.u_event_reporter.slot_gate_open));
+  always @(dut.u_event_reporter.buffer_gate_open)  note_change(14, 32'(dut.u_event_reporter.buffer_gate_open));
+  always @(dut.u_event_reporter.rst_seen_n)        note_change(15, 32'(dut.u_event_reporter.rst_seen_n));
+  always @(dut.u_ring_regs.unit_window_open)       note_change(16, 32'(dut.u_ring_regs.unit_window_open));
+  always @(dut.u_ring_regs.unit_qualify_open)      note_change(17, 32'(dut.u_ring_regs.unit_qualify_open));
+  always @(dut.u_ring_regs.status_gate_open)       note_change(18, 32'(dut.u_ring_regs.status_gate_open));
+  always @(dut.u_ring_regs.read_data)              note_change(19, 32'(dut.u_ring_regs.read_data));
+  always @(dut.u_ring_regs.commit_start)           note_change(20, 32'(dut.u_ring_regs.commit_start));
+  always @(dut.u_ring_regs.snapshot_start)         note_change(21, 32'(dut.u_ring_regs.snapshot_start));
+  always @(dut.u_ring_regs.commit_gate_open)       note_change(22, 32'(dut.u_ring_regs.commit_gate_open));
+  always @(dut.u_ring_regs.handshake_rst_n)        note_change(23, 32'(dut.u_ring_regs.handshake_rst_n));
+  always @(dut.u_ring_regs.ring_rst_seen_n)        note_change(24, 32'(dut.u_ring_regs.ring_rst_seen_n));
+  always @(dut.u_ring_regs.sample_rst_seen_n)      note_change(25, 32'(dut.u_ring_regs.sample_rst_seen_n));
+
+  // TOGGLE ORDER ON THE SAMPLE SIDE
+  // After ring_rst_n asserts, a synchronized toggle may change no earlier
+  // than the clk edge at which the reset's copy goes low. The copy can fall
+  // at that same edge, so the check waits 1 ps for the edge's registers.
+  bit ring_copy_low    = 1'b1;    // the copy has fallen since the last assertion
+  int toggle_in_reset  = 0;
+  int order_faults     = 0;
+  int load_checks      = 0;
+  int load_faults      = 0;
+
+  always @(negedge ring_rst_n) ring_copy_low = 1'b0;
+  always @(negedge dut.u_config_shadow.ring_rst_seen_n) ring_copy_low = 1'b1;
+
+  task automatic check_toggle_order(input string name);
+    realtime change_time;
+    change_time = $realtime;
+    if (checks_on && ring_rst_fall_time >= 0.0 && ring_rst_fall_time < change_time && !ring_copy_low) begin
+      #0.001;
+      if (ring_rst_fall_time < change_time && !ring_copy_low) begin
+        order_faults++;
+        report_fault(order_faults <= PRINT_LIMIT,
+                     $sformatf("toggle change seen before the ring reset's copy: %s at %.3f ns, ring_rst_n asserted at %.3f ns",
+                               name, change_time, ring_rst_fall_time));
+      end
+    end
+    if (checks_on && !ring_rst_n) begin
+      toggle_in_reset++;
+    end
+  endtask
+
+  always @(dut.u_config_shadow.commit_seen_q)   check_toggle_order("u_config_shadow.commit_seen_q");
+  always @(dut.u_config_shadow.snapshot_seen_q) check_toggle_order("u_config_shadow.snapshot_seen_q");
+
+  // No load while the ring reset's copy is low
+  always @(posedge clk) begin
+    if (checks_on && dut.u_config_shadow.ring_rst_seen_n === 1'b0) begin
+      load_checks++;
+      if (dut.u_config_shadow.commit_load === 1'b1 || dut.u_config_shadow.snapshot_load === 1'b1) begin
+        load_faults++;
+        report_fault(load_faults <= PRINT_LIMIT,
+                     $sformatf("load at %.3f ns with u_config_shadow.ring_rst_seen_n low (commit_load %b, snapshot_load %b)",
+                               $realtime, dut.u_config_shadow.commit_load, dut.u_config_shadow.snapshot_load));
+      end
+    end
+  end
 
   // SAMPLE STREAM
   // Inputs change in the time step of their clock's rising edge, as from an
@@ -383,25 +544,42 @@ module reset_terms_tb;
     #2000.0;
 
     // SUMMARY
+    for (int t = 0; t < TERMS; t++) begin
+      close_step(t);
+    end
     $display("reset events %0d: rst_n alone %0d, ring_rst_n alone %0d, both %0d, ring phase %.3f ns",
              reset_events, rst_alone, ring_alone, both_resets, ring_phase_ns);
     for (int t = 0; t < TERMS; t++) begin
       string clock_name;
       string note;
       clock_name = term_on_ring[t] ? "ring_clk" : "clk";
-      note       = (term_changes[t] == 0) ? ", never changed" : "";
+      note       = "";
+      if (term_allowance[t] != ALLOW_NONE) begin
+        note = $sformatf(", %0d allowed %s", term_allowed[t], allowance_text(term_allowance[t]));
+      end
+      if (term_changes[t] == 0) begin
+        note = {note, ", never changed"};
+      end
       $display("term %-36s %5d changes, %4d away from a %s edge%s", term_name[t], term_changes[t],
                term_faults[t], clock_name, note);
     end
+    $display("toggle order: %0d synchronized toggle changes during ring_rst_n, %0d before the copy",
+             toggle_in_reset, order_faults);
+    $display("load check: %0d clk edges with the ring reset's copy low, %0d with a load", load_checks,
+             load_faults);
     $display("FIGURE reset_events %0d", reset_events);
     $display("FIGURE term_changes %0d", changes_checked);
+    $display("FIGURE allowed_at_rst_n %0d", allowance_used[ALLOW_RST]);
+    $display("FIGURE allowed_at_ring_rst_n %0d", allowance_used[ALLOW_RING]);
+    $display("FIGURE allowed_falls_at_ring_rst_n %0d", allowance_used[ALLOW_RING_FALL]);
     if (faults == 0) begin
       $display("BENCH PASS");
     end else begin
       if (faults > printed) begin
-        $display("%0d more changes away from an edge not printed", faults - printed);
+        $display("%0d more faults not printed", faults - printed);
       end
-      $display("BENCH FAIL %0d term changes away from their clock edge", faults);
+      $display("BENCH FAIL %0d faults: %0d term changes away from their clock edge, %0d toggle changes before the ring reset's copy, %0d loads with the copy low",
+               faults, faults - order_faults - load_faults, order_faults, load_faults);
     end
     $finish;
   end
