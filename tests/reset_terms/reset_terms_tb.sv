@@ -116,12 +116,14 @@ module reset_terms_tb;
   // A term may change only in the time step of a rising edge of its own
   // clock. The exceptions below are changes in the time step in which a
   // reset asserts, and only where everything the term feeds is cleared by
-  // that same reset.
+  // that same reset. A clock gate enable may only fall there, since a rise
+  // inside a cycle would clip the gated clock. For a vector, a change in
+  // which any bit rises counts as a rise.
   typedef enum int {
     ALLOW_NONE,
-    ALLOW_RST,          // any change as rst_n asserts
     ALLOW_RING,         // any change as ring_rst_n asserts
-    ALLOW_RING_FALL     // a fall from 1 to 0 as ring_rst_n asserts
+    ALLOW_RST_FALL,     // a fall as rst_n asserts
+    ALLOW_RING_FALL     // a fall as ring_rst_n asserts
   } allowance_t;
 
   localparam int TERMS = 26;
@@ -153,18 +155,20 @@ module reset_terms_tb;
 
     // arm falls with commit_loaded_q, which rst_n clears, and it feeds only
     // the capture control, which rst_n clears as well
-    set_term(12, "u_config_shadow.arm",                1'b0, ALLOW_RST);
+    set_term(12, "u_config_shadow.arm",                1'b0, ALLOW_RST_FALL);
 
     // Reporter gates. Both enables follow arrival, pending and valid
-    // registers that rst_n clears, and so does every register behind the gates.
-    set_term(13, "u_event_reporter.slot_gate_open",    1'b0, ALLOW_RST);
-    set_term(14, "u_event_reporter.buffer_gate_open",  1'b0, ALLOW_RST);
+    // registers that rst_n clears, and so does every register behind the
+    // gates. The reset opens them only through its copy, at a clk edge.
+    set_term(13, "u_event_reporter.slot_gate_open",    1'b0, ALLOW_RST_FALL);
+    set_term(14, "u_event_reporter.buffer_gate_open",  1'b0, ALLOW_RST_FALL);
     set_term(15, "u_event_reporter.rst_seen_n",        1'b0, ALLOW_NONE);
 
     // Working register gates. write_armed comes from the ring node, which
-    // ring_rst_n clears, as it clears the gated registers.
-    set_term(16, "u_ring_regs.unit_window_open",       1'b1, ALLOW_RING);
-    set_term(17, "u_ring_regs.unit_qualify_open",      1'b1, ALLOW_RING);
+    // ring_rst_n clears, as it clears the gated registers. The reset opens
+    // them only through its copy, at a ring_clk edge.
+    set_term(16, "u_ring_regs.unit_window_open",       1'b1, ALLOW_RING_FALL);
+    set_term(17, "u_ring_regs.unit_qualify_open",      1'b1, ALLOW_RING_FALL);
     set_term(18, "u_ring_regs.status_gate_open",       1'b1, ALLOW_NONE);
 
     // The readback feeds only the ring node, which ring_rst_n clears. Its
@@ -219,8 +223,8 @@ module reset_terms_tb;
 
   function automatic string allowance_text(input allowance_t allowance);
     case (allowance)
-      ALLOW_RST:       return "at rst_n assertion";
       ALLOW_RING:      return "at ring_rst_n assertion";
+      ALLOW_RST_FALL:  return "falling at rst_n assertion";
       ALLOW_RING_FALL: return "falling at ring_rst_n assertion";
       default:         return "";
     endcase
@@ -243,10 +247,11 @@ module reset_terms_tb;
       step_open[t] = 1'b0;
       changes_checked++;
       term_changes[t]++;
-      fell = (step_start[t] === 32'd1) && (term_value[t] === 32'd0);
+      fell = !$isunknown(step_start[t]) && !$isunknown(term_value[t]) &&
+             (step_start[t] != term_value[t]) && ((~step_start[t] & term_value[t]) == 32'd0);
       case (term_allowance[t])
-        ALLOW_RST:       allowed = step_at_rst[t];
         ALLOW_RING:      allowed = step_at_ring[t];
+        ALLOW_RST_FALL:  allowed = step_at_rst[t] && fell;
         ALLOW_RING_FALL: allowed = step_at_ring[t] && fell;
         default:         allowed = 1'b0;
       endcase
@@ -263,6 +268,9 @@ module reset_terms_tb;
           cause = ", rst_n asserted";
         end else if (step_at_ring[t]) begin
           cause = ", ring_rst_n asserted";
+        end
+        if ((term_allowance[t] == ALLOW_RST_FALL || term_allowance[t] == ALLOW_RING_FALL) && !fell) begin
+          cause = {cause, ", not a fall"};
         end
         report_fault(term_faults[t] <= PRINT_LIMIT,
                      $sformatf("%s changed from 'h%0h to 'h%0h at %.3f ns, away from a %s edge%s",
@@ -317,37 +325,94 @@ module reset_terms_tb;
   always @(dut.u_ring_regs.sample_rst_seen_n)      note_change(25, 32'(dut.u_ring_regs.sample_rst_seen_n));
 
   // TOGGLE ORDER ON THE SAMPLE SIDE
-  // After ring_rst_n asserts, a synchronized toggle may change no earlier
-  // than the clk edge at which the reset's copy goes low. The copy can fall
-  // at that same edge, so the check waits 1 ps for the edge's registers.
-  bit ring_copy_low    = 1'b1;    // the copy has fallen since the last assertion
-  int toggle_in_reset  = 0;
-  int order_faults     = 0;
-  int load_checks      = 0;
-  int load_faults      = 0;
+  // A toggle change that the ring side makes at or after a ring_rst_n
+  // assertion may reach the sample side's third register no earlier than
+  // the clk edge at which the reset's copy goes low. A change made at an
+  // earlier ring_clk edge is a transfer under way, and may load whole while
+  // the copy is still high. The copy can fall at the same edge as the
+  // toggle, so the check waits 1 ps for the edge's registers.
+  localparam int COMMIT   = 0;
+  localparam int SNAPSHOT = 1;
 
-  always @(negedge ring_rst_n) ring_copy_low = 1'b0;
-  always @(negedge dut.u_config_shadow.ring_rst_seen_n) ring_copy_low = 1'b1;
+  realtime ring_rst_rise_time = -1.0;
+  realtime ring_copy_fall_time = -1.0;
+  realtime toggle_latest [2][2];      // by toggle and value
+  realtime toggle_previous [2][2];
+  int      under_way_loaded = 0;
+  int      under_way_dropped = 0;
+  int      in_reset_after_copy = 0;
+  int      order_faults = 0;
+  int      load_checks = 0;
+  int      load_faults = 0;
 
-  task automatic check_toggle_order(input string name);
-    realtime change_time;
-    change_time = $realtime;
-    if (checks_on && ring_rst_fall_time >= 0.0 && ring_rst_fall_time < change_time && !ring_copy_low) begin
-      #0.001;
-      if (ring_rst_fall_time < change_time && !ring_copy_low) begin
-        order_faults++;
-        report_fault(order_faults <= PRINT_LIMIT,
-                     $sformatf("toggle change seen before the ring reset's copy: %s at %.3f ns, ring_rst_n asserted at %.3f ns",
-                               name, change_time, ring_rst_fall_time));
+  initial begin
+    for (int k = 0; k < 2; k++) begin
+      for (int v = 0; v < 2; v++) begin
+        toggle_latest[k][v]   = -1.0;
+        toggle_previous[k][v] = -1.0;
       end
     end
-    if (checks_on && !ring_rst_n) begin
-      toggle_in_reset++;
+  end
+
+  always @(posedge ring_rst_n) ring_rst_rise_time = $realtime;
+  always @(negedge dut.u_config_shadow.ring_rst_seen_n) ring_copy_fall_time = $realtime;
+
+  task automatic note_toggle(input int k, input logic value);
+    if (!$isunknown(value)) begin
+      toggle_previous[k][value] = toggle_latest[k][value];
+      toggle_latest[k][value]   = $realtime;
     end
   endtask
 
-  always @(dut.u_config_shadow.commit_seen_q)   check_toggle_order("u_config_shadow.commit_seen_q");
-  always @(dut.u_config_shadow.snapshot_seen_q) check_toggle_order("u_config_shadow.snapshot_seen_q");
+  always @(dut.u_ring_regs.commit_toggle_q)   note_toggle(COMMIT, dut.u_ring_regs.commit_toggle_q);
+  always @(dut.u_ring_regs.snapshot_toggle_q) note_toggle(SNAPSHOT, dut.u_ring_regs.snapshot_toggle_q);
+
+  task automatic check_toggle_order(input int k, input string name, input logic value);
+    realtime seen_time;
+    realtime made_time;
+    realtime assert_time;
+    bit      copy_shown;
+    bit      in_reset;
+    bit      loaded;
+    seen_time   = $realtime;
+    assert_time = ring_rst_fall_time;
+    if (!checks_on || $isunknown(value) || assert_time < 0.0 || seen_time <= assert_time) begin
+      return;
+    end
+
+    // Ring side change carried by this one
+    made_time = toggle_latest[k][value];
+    if (made_time >= seen_time) begin
+      made_time = toggle_previous[k][value];
+    end
+    in_reset = made_time >= assert_time && (ring_rst_rise_time < assert_time || made_time < ring_rst_rise_time);
+
+    #0.001;
+    copy_shown = ring_copy_fall_time >= assert_time && ring_copy_fall_time <= seen_time;
+
+    if (made_time >= assert_time && !copy_shown) begin
+      order_faults++;
+      report_fault(order_faults <= PRINT_LIMIT,
+                   $sformatf("toggle change seen before the ring reset's copy: %s to %b at %.3f ns, made at %.3f ns, ring_rst_n asserted at %.3f ns",
+                             name, value, seen_time, made_time, assert_time));
+    end else if (made_time < assert_time && !copy_shown) begin
+      // The load, if any, is at the next clk edge
+      @(posedge clk);
+      loaded = (k == COMMIT) ? dut.u_config_shadow.commit_load : dut.u_config_shadow.snapshot_load;
+      if (loaded) begin
+        under_way_loaded++;
+      end else begin
+        under_way_dropped++;
+      end
+    end else if (in_reset && copy_shown) begin
+      in_reset_after_copy++;
+    end
+  endtask
+
+  always @(dut.u_config_shadow.commit_seen_q)
+    check_toggle_order(COMMIT, "u_config_shadow.commit_seen_q", dut.u_config_shadow.commit_seen_q);
+  always @(dut.u_config_shadow.snapshot_seen_q)
+    check_toggle_order(SNAPSHOT, "u_config_shadow.snapshot_seen_q", dut.u_config_shadow.snapshot_seen_q);
 
   // No load while the ring reset's copy is low
   always @(posedge clk) begin
@@ -563,15 +628,18 @@ module reset_terms_tb;
       $display("term %-36s %5d changes, %4d away from a %s edge%s", term_name[t], term_changes[t],
                term_faults[t], clock_name, note);
     end
-    $display("toggle order: %0d synchronized toggle changes during ring_rst_n, %0d before the copy",
-             toggle_in_reset, order_faults);
+    $display("toggle order: %0d changes from before a ring_rst_n assertion seen ahead of its copy (%0d loaded, %0d not loaded), %0d made during ring_rst_n and seen after the copy, %0d made at or after the assertion and seen before the copy",
+             under_way_loaded + under_way_dropped, under_way_loaded, under_way_dropped, in_reset_after_copy,
+             order_faults);
     $display("load check: %0d clk edges with the ring reset's copy low, %0d with a load", load_checks,
              load_faults);
     $display("FIGURE reset_events %0d", reset_events);
     $display("FIGURE term_changes %0d", changes_checked);
-    $display("FIGURE allowed_at_rst_n %0d", allowance_used[ALLOW_RST]);
     $display("FIGURE allowed_at_ring_rst_n %0d", allowance_used[ALLOW_RING]);
+    $display("FIGURE allowed_falls_at_rst_n %0d", allowance_used[ALLOW_RST_FALL]);
     $display("FIGURE allowed_falls_at_ring_rst_n %0d", allowance_used[ALLOW_RING_FALL]);
+    $display("FIGURE toggles_under_way_loaded %0d", under_way_loaded);
+    $display("FIGURE toggles_after_copy %0d", in_reset_after_copy);
     if (faults == 0) begin
       $display("BENCH PASS");
     end else begin
