@@ -465,6 +465,7 @@ ci-model:
 	$(MAKE) --no-print-directory -C tests/bank_rule check check-bad
 	$(MAKE) --no-print-directory -C tests/capture_path check check-mutants
 	$(MAKE) --no-print-directory -C tests/reset_sync check check-mutants
+	$(MAKE) --no-print-directory -C tests/reset_terms check check-bad
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(NAME).toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci$(if $(VARIANT),_$(VARIANT))

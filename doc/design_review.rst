@@ -517,3 +517,51 @@ the credits and the multicycle path were found sound.
      - ``design_compact.json``; ``eco-base-unchanged`` (netlists of the
        freeze and the checkout alike); the stage comparison against
        release 1.4 in ``runs/compact_1_5.rst``
+
+Release 1.5 reset load control
+------------------------------
+
+A fault in the released design's reset handling was reported against
+the specification's reset table, and the change for it alters the
+transfer handshake on both sides. The change was not put through a
+separate review of the plan. It was probed with the reset-phase
+testbench (``tests/reset_terms``), which was written apart from the RTL
+from the specification and the fault's description, and which found RL-2
+in the first form of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - RL-1
+     - ``ring_rst_n`` or ``rst_n`` falls a few hundred picoseconds before
+       the edge of a COMMIT load. The load control is formed from the
+       asynchronously falling reset levels, so some shadow bits load and
+       others keep their value while the acknowledge takes the toggle.
+       The committed set is left part old and part new. The same levels
+       feed the default load, the SNAPSHOT load, the lost count clear,
+       the arm request, six clock gate enables and the SAMPLE_RESET
+       readback.
+     - Every such term reads a copy of the reset level made by two
+       flip-flops on its own clock, so it changes only at a clock edge.
+     - ``tests/reset_terms`` (every watched term changes only at its
+       clock edge; its ``check-bad`` copy with the raw levels fails)
+   * - RL-2
+     - With the copies of RL-1 alone, a ring reset clears the ring side's
+       toggle, and the sample side can see that change through its
+       two-stage synchronizer one edge before it sees the reset's
+       two-stage copy. It then loads the transfer register during the
+       ring reset. A busy flag cleared before the queue flag could also
+       start a transfer inside a cycle and load the transfer register in
+       part.
+     - A third register on each toggle on the sample side. The ring
+       side's handshake is reset through a copy of ``ring_rst_n`` on
+       ``ring_clk``.
+     - ``tests/reset_terms`` (toggle order and no load while the copy
+       shows the ring reset); the ordering argument in the
+       specification's reset section, since RTL simulation has no
+       metastability
