@@ -114,7 +114,9 @@ set_false_path -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
 # Toggles and resets enter the other domain only through two-stage
 # synchronizers, so the path into each first stage is bounded to one sample
 # period and has no hold check.
-set synchronizer_inputs [get_pins -hierarchical *sync_meta_q*/D]
+# The reset copies (u_*rst_copy) sample resets of their own clock domain,
+# so they are left out and keep the single-cycle checks.
+set synchronizer_inputs [get_pins -hierarchical *_sync.sync_meta_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 

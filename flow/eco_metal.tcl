@@ -531,63 +531,83 @@ dict for {name spare} $bound {
 puts "eco: $spread spare inputs moved to a buffered copy of their net"
 
 # A net with no buffered copy gets a spare buffer near the spares that it
-# feeds, and those move behind it.
+# feeds, and those move behind it. More than seven such spares are split
+# west to east over several buffers, so that no copy is over the limit.
 set fanout_buffers 0
 foreach net_name [lsort -unique $over_limit] {
     set net [$block findNet $net_name]
     if {[fanout $net] <= 8} continue
     set moved_loads {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] || ![dict exists $used [$inst getName]]} continue
-        lappend moved_loads [list $inst [[$iterm getMTerm] getName]]
         lassign [center $inst] x y
-        incr sum_x $x
-        incr sum_y $y
+        lappend moved_loads [list $x $inst [[$iterm getMTerm] getName]]
     }
-    set x [expr {$sum_x / [llength $moved_loads]}]
-    set y [expr {$sum_y / [llength $moved_loads]}]
-    set best ""
-    foreach key {sg13g2_buf_4 sg13g2_buf_8} {
-        if {![dict exists $spares $key]} continue
-        foreach spare [dict get $spares $key] {
-            if {[dict exists $used [$spare getName]]} continue
-            lassign [center $spare] sx sy
-            set distance [expr {hypot($sx - $x, $sy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $spare
-                set best_distance $distance
+    set moved_loads [lsort -integer -index 0 $moved_loads]
+    set groups [expr {([llength $moved_loads] + 6) / 7}]
+    set group_size [expr {([llength $moved_loads] + $groups - 1) / $groups}]
+    set copies {}
+    for {set first 0} {$first < [llength $moved_loads]} {incr first $group_size} {
+        set group [lrange $moved_loads $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign [center [lindex $load 1]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        set best ""
+        foreach key {sg13g2_buf_4 sg13g2_buf_8} {
+            if {![dict exists $spares $key]} continue
+            foreach spare [dict get $spares $key] {
+                if {[dict exists $used [$spare getName]]} continue
+                lassign [center $spare] sx sy
+                set distance [expr {hypot($sx - $x, $sy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $spare
+                    set best_distance $distance
+                }
             }
         }
+        if {$best eq ""} { error "eco: no spare buffer left for $net_name" }
+        dict set used [$best getName] "fanout:$net_name:$fanout_buffers"
+        dict set bound "fanout:$net_name:$fanout_buffers" $best
+        $best setDoNotTouch 0
+        take_input $best A $net
+        set copy [odb::dbNet_create $block "eco_fanout_$fanout_buffers"]
+        [$best findITerm X] connect $copy
+        foreach load $group { take_input [lindex $load 1] [lindex $load 2] $copy }
+        lappend copies [list $best $copy]
+        incr fanout_buffers
     }
-    if {$best eq ""} { error "eco: no spare buffer left for $net_name" }
-    dict set used [$best getName] "fanout:$net_name"
-    dict set bound "fanout:$net_name" $best
-    $best setDoNotTouch 0
-    take_input $best A $net
-    set copy [odb::dbNet_create $block "eco_fanout_$fanout_buffers"]
-    [$best findITerm X] connect $copy
-    foreach load $moved_loads { take_input {*}$load $copy }
 
-    # A net that was already full keeps one load too many beside the new
-    # buffer, so its base loads nearest the buffer follow the spares.
-    lassign [center $best] bx by
-    set candidates {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || $inst eq $best || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-        lassign [center $inst] ix iy
-        lappend candidates [list [expr {abs($ix - $bx) + abs($iy - $by)}] $inst [[$iterm getMTerm] getName]]
+    # A net that was already full keeps loads too many beside the new
+    # buffers, so its base loads nearest a buffer with room follow the spares.
+    foreach pair $copies {
+        lassign $pair buffer copy
+        lassign [center $buffer] bx by
+        set candidates {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+            if {[lsearch -exact -index 0 $copies $inst] >= 0} continue
+            lassign [center $inst] ix iy
+            lappend candidates [list [expr {abs($ix - $bx) + abs($iy - $by)}] $inst [[$iterm getMTerm] getName]]
+        }
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            if {[fanout $net] <= 8 || [fanout $copy] >= 8} break
+            take_input [lindex $candidate 1] [lindex $candidate 2] $copy
+            puts "eco: [[lindex $candidate 1] getName] [lindex $candidate 2] follows to [$copy getName]"
+        }
     }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        if {[fanout $net] <= 8 || [fanout $copy] >= 8} break
-        take_input [lindex $candidate 1] [lindex $candidate 2] $copy
-        puts "eco: [[lindex $candidate 1] getName] [lindex $candidate 2] follows to eco_fanout_$fanout_buffers"
+    if {[fanout $net] > 8} { error "eco: $net_name still over the fanout limit" }
+    foreach pair $copies {
+        if {[fanout [lindex $pair 1]] > 8} { error "eco: [[lindex $pair 1] getName] over the fanout limit" }
     }
-    if {[fanout $net] > 8 || [fanout $copy] > 8} { error "eco: $net_name still over the fanout limit" }
-    incr fanout_buffers
+    if {[llength $copies] > 1} { puts "eco: $net_name split over [llength $copies] spare buffers" }
 }
 puts "eco: $fanout_buffers spare buffers put in for fanout"
 
