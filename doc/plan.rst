@@ -514,7 +514,8 @@ still until their acknowledge returns.
 On the ring side the transfer handshake (toggles, queue flags and the
 acknowledge synchronizers) is reset through a copy of ``ring_rst_n`` on
 ``ring_clk`` in the same way, so that no transfer starts in the middle of
-a cycle. A ring reset can still cut a start at the ``ring_clk`` edge at
+a cycle. It leaves reset two ``ring_clk`` edges after the ring node, before
+the node can perform its first packet. A ring reset can still cut a start at the ``ring_clk`` edge at
 which it asserts, and change a toggle there. The third register on each
 toggle makes the sample side see the ring reset's copy no later than that
 change, so the transfer register is never loaded then.
