@@ -357,6 +357,59 @@ relax
 foreach item $items { if {![dict exists $bound [lindex $item 1]]} { bind $item } }
 puts "eco: [dict size $bound] patch items bound to spares, [llength $hold_term] of them in the loop hold term"
 
+# REFINEMENT
+# Items bound early take the nearest spares, so later ones can land far from
+# their neighbours. In trial c3eco the hop hold counter's nine-cell path ran
+# over spares 100 to 200 um apart and missed setup at 8.0 ns by 0.273 ns.
+# Each item therefore moves to the free spare of its kind nearest the mean of
+# its neighbours when that is at least 5 um nearer, over a few rounds.
+proc rebind {item} {
+    global spares used bound fixed
+    set name [lindex $item 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [neighbours $item] {
+        if {[lindex $other 0] eq "at"} {
+            set place [lrange $other 1 2]
+        } elseif {[dict exists $fixed $other]} {
+            set place [dict get $fixed $other]
+        } else continue
+        set sum_x [expr {$sum_x + [lindex $place 0]}]
+        set sum_y [expr {$sum_y + [lindex $place 1]}]
+        incr count
+    }
+    if {!$count} { return 0 }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set current [dict get $bound $name]
+    lassign [center $current] cx cy
+    set best ""
+    set best_distance [expr {hypot($cx - $x, $cy - $y) - 5000}]
+    foreach spare [dict get $spares [spare_key $item]] {
+        if {[dict exists $used [$spare getName]]} continue
+        lassign [center $spare] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { return 0 }
+    dict unset used [$current getName]
+    dict set used [$best getName] $name
+    dict set bound $name $best
+    dict set fixed $name [center $best]
+    return 1
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set moved 0
+    foreach item $items { incr moved [rebind $item] }
+    puts "eco: refinement round $round moved $moved items"
+    if {!$moved} break
+}
+
 # REWIRING
 # An input taken over leaves its tie, and its antenna diode goes with it to
 # the new net. Constant 0 stays on the spare's own low tie; constant 1 takes
