@@ -110,6 +110,39 @@ configuration.
 Sign-off's bench, coverage and mutants on a7a3b72 pass in both
 configurations, with the same four survivors as before the change.
 
+Layout trials
+-------------
+
+Both configurations were laid out from a7a3b72 in one session build (trials
+``r1`` and ``c3`` in ``runs/runs.csv``) before the release run. Two faults
+showed up, and both were fixed before it:
+
+* The copies' first stages matched the SDC's synchronizer pattern
+  ``*sync_meta_q*``, so in shift mode the path from ``rst_n`` through the
+  bypassed synchronizer and the reset tree into ``u_rst_copy`` was bounded
+  to one sample period. The copies sample resets of their own domain, so the
+  pattern now takes the crossing synchronizers (``*_sync.sync_meta_q*``)
+  alone (367b180).
+* The compact derivative's hop hold first stopped on a net that took more
+  new spare inputs than one fanout buffer may carry, and then missed setup
+  at 8.0 ns on the hop hold counter, whose cells the greedy binding had left
+  on spares 100 to 200 um apart. The ECO now splits such a net over several
+  buffers (367b180) and moves each patch item to the free spare nearest its
+  neighbours after binding (81174cd).
+
+======  ==========  ===============  ==============  =============
+trial   commit      setup at 8.0 ns  shift setup     note
+======  ==========  ===============  ==============  =============
+r1      8c1dd2d     +0.176 ns        +0.078 ns       released base
+c3      8c1dd2d     +0.360 ns        -0.930 ns       compact base
+c3      367b180     +0.360 ns        +5.773 ns       same layout,
+                                                     new SDC
+c3eco   367b180     -0.273 ns        +4.813 ns       hop hold
+c3eco2  81174cd     +0.360 ns        +5.157 ns       refined binding
+======  ==========  ===============  ==============  =============
+
+Slacks in this table are the flow's final reports, not sign-off's.
+
 What was not checked
 --------------------
 

@@ -76,3 +76,7 @@ c1eco,2026-12-26,1c25e2c,6_final,-1.109,-1.388,0.093,0,,,"hop hold trial on c1, 
 c2,2026-12-26,2ae39aa,6_final,0.264,0.000,0.091,0,,,"c1 rebuilt from global placement with the derivative's own hop hold groups (1,053 spare logic cells, 126 flops) and registers kept at sg13g2_sdfrbpq_1: flow's final report at 8.0 ns setup +0.264 ns, hold +0.091 ns, loop +0.568 ns; 8 balance buffers, 82 hold delay cells; clk skew 0.445 ns, insertion 2.403 ns at slow; sign-off's timing, structure and constrained groups pass under fmtrig_compact_125 (setup +0.258 ns, hold +0.091 ns)"
 c2eco,2026-12-26,2ae39aa,6_final,0.255,0.000,0.093,0,,,"hop hold on c2 before its base was closed: 171 patch cells mapped onto 316 spare cells, 379 spares used; sign-off's timing, frozen, equiv, crossings, antenna, structure and constrained groups pass under fmtrig_compact_125_eco (setup +0.255 ns, hold +0.093 ns); flow's loop +0.567 ns"
 signoff_release_clean_1_5_a,2026-12-26,a56a920,6_final,0.258,0.000,0.091,0,0,764232,"make signoff SIGNOFF_FLAGS=--record in a clean checkout, both configurations side by side from 22:22:55: both GDS by 23:06, SIGNOFF PASS of fmtrig (+0.778 ns), fmtrig_125 (+0.268 ns), fmtrig_compact (+0.768 ns) and fmtrig_compact_125 (+0.258 ns, hold +0.091 ns, loop +0.568 ns, 41.3 mW) by 23:45 with every own check of both bases; stopped in the ECO sign-offs when the disk filled up (errno 28 in DRC, LVS, gatesim, power and mutants); not a release run; the released base equals 1.4 by DEF at every stage"
+r1,2026-12-27,8c1dd2d,6_final,0.176,0.000,0.090,0,,,"released configuration laid out from the reset load control RTL (a7a3b72) in session build b18: flow's final report at 8.0 ns setup +0.176 ns (unit 5 shadow into its trigger unit), hold +0.090 ns, loop +0.448 ns; shift setup +0.078 ns, +5.934 ns when re-reported with 367b180's SDC on the same layout; its ECO stopped in the report section because flow/eco_metal.tcl was edited while the stage ran (OpenROAD reads the script as it goes), not a flow fault"
+c3,2026-12-27,8c1dd2d,6_final,0.360,0.000,0.087,0,,,"compact derivative laid out from a7a3b72 beside r1: flow's final report at 8.0 ns setup +0.360 ns, hold +0.087 ns, loop +0.755 ns; shift setup -0.930 ns from rst_n through the bypassed synchronizer and the reset tree into u_config_shadow.u_rst_copy, which the SDC's synchronizer pattern bounded to one sample period; +5.773 ns with 367b180's SDC; sign-off's structure, equiv, rtl, crossings, electrical, parasitics, slack, corners, constrained, clocks, exceptions and sdc checks pass under fmtrig_compact_125 with that SDC (setup +0.342 ns, hold +0.087 ns)"
+c3eco,2026-12-27,367b180,6_final,-0.273,,0.079,0,,,"hop hold on c3: first stopped on net _05159_ over the fanout limit (fixed in 367b180 by splitting a net's spare loads over several buffers); then flow's final report at 8.0 ns setup -0.273 ns on the hop hold counter's nine-cell path over ring-group spares 100 to 200 um apart, loop +0.715 ns; 181 patch cells mapped onto 338 spare cells"
+c3eco2,2026-12-27,81174cd,6_final,0.360,0.000,0.078,0,,,"c3eco with the binding refinement of 81174cd (106, 46, 22, 21, 22 and 7 items moved in six rounds): setup +0.360 ns at 8.0 ns (the base's own worst path), hold +0.078 ns, loop +0.753 ns, 403 spares used, 13 spare buffers for long wires"
