@@ -38,6 +38,11 @@ proc extract_as_signoff {name} {
     set opens [exec awk {/^\*D_NET/ { net = $2 } /^\*CONN/ { getline; if ($0 ~ /^\*CAP/) { print net } }} $name.spef]
     if {$opens ne ""} { error "extract_as_signoff: nets without connections in $name.spef: [lrange $opens 0 9]" }
 
+    # A net can also come out in pieces that no resistor joins, which
+    # sign-off's parasitics check fails. Run signoff_release_clean_1_5_b
+    # routed net11726 so, with every pin reached.
+    if {[catch {exec python3 scripts/spef_split_nets.py $name.spef} message]} { error "extract_as_signoff: $message" }
+
     dict for {corner scale} $corner_capacitance {
         exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $name.spef > ${name}_$corner.spef
         if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" ${name}_$corner.spef}]} {
