@@ -122,23 +122,24 @@ Test
   their BIST ports tied off.
 * From release 1.2 the spare flip-flops are in the chains, and the ECO
   revision uses spares without changing a chain, so both revisions have
-  the same chains. A shift must run for the longest chain, 1,457 flops.
-  The lengths below are those of release 1.4 (run
-  ``signoff_release_clean_1_4_a``; release 1.3: 594 or 595 on chains 0 to
-  6, 1,454 on chain 7).
+  the same chains. A shift must run for the longest chain, 1,457 flops in
+  the released configuration and 1,459 in the compact derivative. The
+  lengths below are those of the layouts of run
+  ``signoff_release_clean_1_5_b``, which did not pass sign-off (release
+  1.4: 594 on chains 0 to 6, 1,457 on chain 7).
 
-======  ==========  ====  ====
-chain   clock       base  ECO
-======  ==========  ====  ====
-0       clk         594   594
-1       clk         594   594
-2       clk         594   594
-3       clk         594   594
-4       clk         594   594
-5       clk         594   594
-6       clk         594   594
-7       ring_clk    1457  1457
-======  ==========  ====  ====
+======  ==========  ========  =======
+chain   clock       released  compact
+======  ==========  ========  =======
+0       clk         595       562
+1       clk         596       563
+2       clk         595       563
+3       clk         596       562
+4       clk         595       563
+5       clk         596       563
+6       clk         596       563
+7       ring_clk    1457      1459
+======  ==========  ========  =======
 
 Revisions
 ---------

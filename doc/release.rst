@@ -33,52 +33,76 @@ release  commit      change
 Work toward release 1.5
 -----------------------
 
-Release 1.5 is to add a compact derivative of the same design: the
-capture held in six 1024x32 SRAMs, read over two cycles, in a die of
-2,381.40 x 1,190.70 um (2.836 mm2) against 2,494.80 x 1,247.40 um
-(3.112 mm2), with the function, ports, registers, revisions and speed
-grades of the released configuration, and with the released
-configuration rebuilt unchanged. It is not released yet: the one clean
-``make signoff`` of commit a56a920 (run ``signoff_release_clean_1_5_a``)
-passed the four base sign-offs and every own check of both bases, and then
-stopped when the disk filled up during the ECO revisions' sign-offs
-(``runs/signoff_release_clean.rst``). Release 1.4 (1a2a1f7) remains the
+Release 1.5 is to add a compact derivative of the same design and to mend
+the reset load control of the COMMIT and SNAPSHOT transfers. Both memory
+configurations are laid out anew from the RTL of commit a7a3b72, in both
+revisions and both speed grades, so eight sign-off configurations are to
+be released. It is not released yet, and release 1.4 (1a2a1f7) remains the
 signed-off product.
 
-What commit a56a920 holds:
+The second clean ``make signoff SIGNOFF_FLAGS=--record``, of commit
+81174cd (run ``signoff_release_clean_1_5_b``,
+``runs/signoff_release_clean.rst``), failed the released configuration
+in all four of its sign-offs on one check: the flow's extraction leaves
+net11726 in two pieces that no resistor joins, and sign-off's parasitics
+check fails on it. Every other check of those four passed, at +0.349 ns of
+setup at 8.0 ns. The derivative's sign-offs were run by hand in the same
+checkout on the run's databases, as the session ran out of time
+(both ECO sign-offs SIGNOFF PASS; the base sign-offs, made without
+``--record``, pass every check but the record). The flow now stops at any extraction that leaves a net
+in pieces (``scripts/spef_split_nets.py``), and the next clean run must
+pass it.
+
+
+Compact derivative:
 
 * One design, two memory configurations: the top stays ``fmtrig``, and
-  ``design_compact.json`` defines ``FMTRIG_COMPACT``, which selects the
-  banks, the bank map (consecutive capture indices in different banks),
-  the two-cycle bank reads, one more read pipeline stage and a nine-word
-  output buffer. ``make VARIANT=compact`` builds the derivative in its own
+  ``design_compact.json`` defines ``FMTRIG_COMPACT``, which selects six
+  1024x32 banks, the bank map (consecutive capture indices in different
+  banks), two-cycle bank reads, one more read pipeline stage and a
+  nine-word output buffer. ``make VARIANT=compact`` builds it in its own
   folders.
-* The ``A_DOUT`` paths of the derivative carry a multicycle path of 2 (hold
-  1). The assertions in ``rtl/bank_rule.sv`` run in the bench, and
+* The derivative's ``A_DOUT`` paths carry a multicycle path of 2 (hold 1).
+  The assertions in ``rtl/bank_rule.sv`` run in the bench, and
   ``tests/bank_rule`` proves them, with the readout's one word per cycle,
   by k-induction in CI, where three broken copies fail the proof.
 * The outline is the smallest 2:1 outline that leaves 8,000 um2 below 53%
-  for the derivative's first netlist: 309 rows, starting at 52.51%.
-* The derivative's hop hold groups are sized from its own mapping, and
-  its registers stay ``sg13g2_sdfrbpq_1``. The hop hold trial on its first
-  base found both needs (``runs/compact_1_5.rst``).
-* ``make signoff`` builds both configurations side by side and runs eight
-  sign-offs; ``scripts/compare_builds.py`` compares a build stage by stage
-  with another.
-* ``eco-base-unchanged`` compares netlists, since ``rtl/`` is shared: the
-  freeze commit's ``rtl/`` and the checkout's must synthesize alike.
+  for the derivative's first netlist: 309 rows, 2,381.40 x 1,190.70 um
+  (2.836 mm2 against 3.112 mm2).
+* The derivative's hop hold groups are sized from its own mapping, and its
+  registers stay ``sg13g2_sdfrbpq_1`` (``runs/compact_1_5.rst``).
 * The findings CD-1 to CD-5 of the design review are in its table.
 
-Commit ea6150e then has ``make signoff`` run the derivative's sign-offs
-after the released configuration's, two at a time, because four at once
-ran the machine out of memory in DRC when the ECO sign-offs were run again.
-The ECO sign-offs run again on the run's databases are in
-``runs/signoff_release_clean.rst``.
+Reset load control (``runs/reset_load_1_5.rst``, RL-1 and RL-2 of the
+design review):
 
-The released configuration rebuilt in run ``signoff_release_clean_1_5_a``
-equals release 1.4 in both revisions: the netlists and the databases up to
-the clock tree byte for byte, and every later stage by its DEF, with the
-same final DEF, netlist, SPEF and GDS (``runs/compact_1_5.rst``).
+* The sample side's load control, the clock gate enables of the event
+  reporter and the ring side, and the SAMPLE_RESET readback read two-flop
+  copies of the reset levels on their own clock, so a reset that falls
+  inside a cycle no longer applies a COMMIT in part.
+* The sample side registers each synchronized toggle once more, and the
+  ring side's transfer handshake is reset through a copy of ``ring_rst_n``
+  on ``ring_clk``, so a toggle changed by a ring reset is never seen before
+  the reset. A COMMIT or SNAPSHOT load takes one ``clk`` cycle more.
+* ``tests/reset_terms`` applies resets at random points of the cycle and
+  fails when a term that loads or gates registers without that reset
+  changes away from its clock edge. It fails on the RTL before the change
+  and on a broken copy, and runs in CI.
+* The SDC leaves the copies out of the synchronizer bound, and the ECO
+  splits a net's new spare loads over several buffers and refines its
+  binding (trials ``r1``, ``c3``, ``c3eco`` and ``c3eco2``).
+
+Documents: the specification, interface specification and integration
+notes now state when two resets count as together, the end of readout, a
+queued COMMIT and later writes, the arbiter after reset, the group of a
+pending slot, the first sample of a re-enabled unit, when ARM acts, the
+read value of COMMIT, when SAMPLE_RESET is set, a frame cut by a ring reset
+release, and that the clocks run continuously.
+
+The first attempt, run ``signoff_release_clean_1_5_a`` of a56a920 (the
+compact derivative alone, with the released configuration rebuilt as 1.4),
+passed its four base sign-offs and stopped when the disk filled up during
+the ECO sign-offs (``runs/signoff_release_clean.rst``).
 
 Release 1.4
 -----------

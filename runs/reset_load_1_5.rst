@@ -143,6 +143,18 @@ c3eco2  81174cd     +0.360 ns        +5.157 ns       refined binding
 
 Slacks in this table are the flow's final reports, not sign-off's.
 
+Release run
+-----------
+
+Run ``signoff_release_clean_1_5_b`` (81174cd) laid out both configurations
+from this RTL. The sign-off benches pass in all eight configurations, and
+the derivative's base and ECO close with margin (setup +0.293 ns at
+8.0 ns in the base). The released configuration failed sign-off's
+parasitics check on one net that the flow's extraction leaves in pieces
+(``runs/signoff_release_clean.rst``), which is not related to this
+change. The change is therefore not yet signed off in the released
+configuration.
+
 What was not checked
 --------------------
 

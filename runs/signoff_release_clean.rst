@@ -1,6 +1,64 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.5, second attempt
+---------------------------
+
+Run ``signoff_release_clean_1_5_b``: ``make signoff SIGNOFF_FLAGS=--record``
+of commit 81174cd (the reset load control RTL of a7a3b72 with the SDC and
+ECO fixes of the layout trials), cloned into an empty folder with
+``build`` a link to an empty cache folder, started at 09:20:30. Both
+memory configurations were built side by side, and the base flows reached
+GDS at 10:12:30 (released) and 10:04:44 (compact derivative), and the
+derivative's ECO layout at 10:28:29.
+
+Sign-off's parasitics check failed the released base in both grades: the
+flow's SPEF splits net11726 (``place11726`` to eight inputs) into two
+groups of pins that no resistor joins, at every corner, while sign-off's
+routing check passes and every pin is reached. Every other check of the
+two passed, and every own check of the released base passed (clock tree,
+top metal, scan shift through the eight chains, four-state reset,
+latency, ``eco-base-unchanged``). The released ECO keeps the net, and its
+two sign-offs failed on the same net alone. The run is therefore not a
+release run.
+
+With the session's time running out, the derivative's four sign-offs were
+started by hand in the same checkout on the run's databases while the
+released configuration's ECO sign-offs ran: the two base sign-offs at
+10:48 without ``--record`` and the two ECO sign-offs at 11:29 and 11:31
+with it. ``make signoff`` itself then began the derivative's base
+sign-offs at 11:54 and was stopped at 12:16, before they ended.
+
+==================================  ====================================  ==========================================
+configuration                       how run                               result
+==================================  ====================================  ==========================================
+``fmtrig`` (8.51 ns)                ``make signoff``                      SIGNOFF FAIL, 28 checks pass; parasitics
+                                                                          fails (net11726)
+``fmtrig_125`` (8.0 ns)             ``make signoff``                      SIGNOFF FAIL, as above
+``fmtrig_eco``                      ``make signoff``                      SIGNOFF FAIL, 29 checks pass; parasitics
+                                                                          fails (net11726)
+``fmtrig_125_eco``                  ``make signoff``                      SIGNOFF FAIL, as above
+``fmtrig_compact``                  by hand, without ``--record``         29 checks pass; record fails, because
+                                                                          ``runs/signoff.csv`` has no row for it
+``fmtrig_compact_125``              by hand, without ``--record``         29 checks pass; record fails as above
+``fmtrig_compact_eco``              by hand, with ``--record``            SIGNOFF PASS, 30 checks: setup +0.802 ns,
+                                                                          hold +0.088 ns
+``fmtrig_compact_125_eco``          by hand, with ``--record``            SIGNOFF PASS, 30 checks: setup +0.292 ns,
+                                                                          hold +0.088 ns, 40.5 mW
+==================================  ====================================  ==========================================
+
+The figures of each configuration are in the README and in
+``runs/timing_*_1_5_b.rst``, which ``scripts/timing_excerpts.py`` wrote
+from sign-off's own reports. The hand-off views of both configurations'
+bases were written from the run's final databases in a second checkout of
+81174cd, and the layout pictures ``runs/route_1_5_b.png``,
+``runs/route_compact_1_5_b.png`` and the clock tree pictures with them.
+``make signoff`` ran the derivative's own base checks before it was
+stopped: clock tree (2.449 ns of insertion, 0.452 ns of skew at the slow
+corner), top metal, scan shift through the eight chains and the
+four-state reset check passed, and the clock tree and top metal checks
+rejected their bad inputs. The derivative's ECO own checks were not run.
+
 Release 1.5, first attempt
 --------------------------
 
