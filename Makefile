@@ -162,10 +162,13 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/hash/detail_route
 	$(call run,$(OPENROAD) flow/detail_route.tcl,5_2_detail_route)
 	@grep -E "DRT-0199|ANT-0002|violations" $(OUT)/logs/5_2_detail_route.log | tail -5
 
+# Extraction and its guards
+PARASITICS := flow/parasitics.tcl scripts/spef_split_nets.py scripts/wire_order_repair.py
+
 # POST-ROUTE REPAIR
 # Slew, capacitance, hold and setup on the routed layout with the kit's
 # extraction, only new and resized cells moving, and their nets routed again.
-$(OUT)/hash/post_route: $(OUT)/5_2_detail_route.odb flow/extract.tcl flow/parasitics.tcl flow/post_route.tcl $(PLATFORM) FORCE
+$(OUT)/hash/post_route: $(OUT)/5_2_detail_route.odb flow/extract.tcl $(PARASITICS) flow/post_route.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(OUT)/5_3_post_route.odb: $(OUT)/hash/post_route
@@ -178,7 +181,7 @@ $(OUT)/5_3_post_route.odb: $(OUT)/hash/post_route
 # Branches of the tree that arrive early against the clock's latest sink get
 # buffers at their input, timed on the kit's extraction of the repaired
 # layout, and their nets are routed.
-$(OUT)/hash/clock_balance: $(OUT)/5_3_post_route.odb flow/extract.tcl flow/parasitics.tcl flow/clock_balance.tcl \
+$(OUT)/hash/clock_balance: $(OUT)/5_3_post_route.odb flow/extract.tcl $(PARASITICS) flow/clock_balance.tcl \
 		$(PLATFORM) FORCE
 	@$(call update_hash)
 
@@ -191,7 +194,7 @@ $(OUT)/5_4_clock_balance.odb: $(OUT)/hash/clock_balance
 # HOLD FIX
 # Endpoints left near the hold margin after the post-route repair get a delay
 # cell each, timed on the kit's extraction of the balanced layout.
-$(OUT)/hash/hold_fix: $(OUT)/5_4_clock_balance.odb flow/extract.tcl flow/parasitics.tcl flow/hold_fix.tcl $(PLATFORM) FORCE
+$(OUT)/hash/hold_fix: $(OUT)/5_4_clock_balance.odb flow/extract.tcl $(PARASITICS) flow/hold_fix.tcl $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(OUT)/5_4_hold_fix.odb: $(OUT)/hash/hold_fix
@@ -207,7 +210,7 @@ route: $(OUT)/5_4_hold_fix.odb
 # session, and the reports read them back at the slow, typical and fast corners.
 FINAL_VIEWS := $(addprefix $(OUT)/final.,odb def v sdc spef) $(addprefix $(OUT)/final_,slow.spef typ.spef fast.spef)
 
-$(OUT)/hash/finish: $(OUT)/5_4_hold_fix.odb flow/finish.tcl flow/parasitics.tcl $(PLATFORM) FORCE
+$(OUT)/hash/finish: $(OUT)/5_4_hold_fix.odb flow/finish.tcl $(PARASITICS) $(PLATFORM) FORCE
 	@$(call update_hash)
 
 $(FINAL_VIEWS) &: $(OUT)/hash/finish

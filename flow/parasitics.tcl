@@ -26,9 +26,47 @@ proc set_kit_cut_resistance {} {
     if {$found < 7} { error "set_kit_cut_resistance: $found cut resistances in $kit_tech_lef" }
 }
 
+# Re-encodes a net's wire from the statements that
+# scripts/wire_order_repair.py gives, in the order it chose.
+proc wire_order_encode {net stmts} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach stmt $stmts {
+        foreach item $stmt {
+            set args [lrange $item 1 end]
+            switch [lindex $item 0] {
+                path    { $encoder newPath [$tech findLayer [lindex $args 0]] [lindex $args 1] }
+                point   { $encoder addPoint {*}$args }
+                techvia { $encoder addTechVia [$tech findVia [lindex $args 0]] }
+                via     { $encoder addVia [$block findVia [lindex $args 0]] }
+                rect    { $encoder addRect {*}$args }
+                default { error "wire_order_encode: unknown item '$item'" }
+            }
+        }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+}
+
 proc extract_as_signoff {name} {
     global kit_rcx_rules corner_capacitance
     set_kit_cut_resistance
+
+    # The extractor orders each wire into a tree first, and for some of the
+    # router's encodings that ordering leaves part of a net as a tree of its
+    # own (net11726 in run signoff_release_clean_1_5_b). Such wires are
+    # re-encoded with their statements in another order, in this session
+    # only; the database on disk keeps the router's encoding.
+    write_db $name.wire_order.odb
+    if {[catch {exec openroad -python -exit scripts/wire_order_repair.py $name.wire_order.odb $name.wire_order.tcl >& $name.wire_order.log} message]} {
+        error "extract_as_signoff: scripts/wire_order_repair.py failed, see $name.wire_order.log: $message"
+    }
+    file delete $name.wire_order.odb
+    source $name.wire_order.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_rcx_rules
     write_spef $name.spef
