@@ -11,6 +11,7 @@ set out $::env(OUT)
 # router's patches.
 global_connect
 check_placement -verbose
+repair_wire_order $out/final_database
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v

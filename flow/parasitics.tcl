@@ -52,21 +52,24 @@ proc wire_order_encode {net stmts} {
     odb::delete_dbWireEncoder $encoder
 }
 
-proc extract_as_signoff {name} {
-    global kit_rcx_rules corner_capacitance
-    set_kit_cut_resistance
-
-    # The extractor orders each wire into a tree first, and for some of the
-    # router's encodings that ordering leaves part of a net as a tree of its
-    # own (net11726 in run signoff_release_clean_1_5_b). Such wires are
-    # re-encoded with their statements in another order, in this session
-    # only; the database on disk keeps the router's encoding.
+# The extractor orders each wire into a tree first, and for some of the
+# router's encodings that ordering leaves part of a net as a tree of its own
+# (net11726 in run signoff_release_clean_1_5_b). Such wires are re-encoded
+# with the same statements in another order. The final stage writes the
+# database after this, because sign-off extracts the database itself.
+proc repair_wire_order {name} {
     write_db $name.wire_order.odb
     if {[catch {exec openroad -python -exit scripts/wire_order_repair.py $name.wire_order.odb $name.wire_order.tcl >& $name.wire_order.log} message]} {
-        error "extract_as_signoff: scripts/wire_order_repair.py failed, see $name.wire_order.log: $message"
+        error "repair_wire_order: scripts/wire_order_repair.py failed, see $name.wire_order.log: $message"
     }
     file delete $name.wire_order.odb
     source $name.wire_order.tcl
+}
+
+proc extract_as_signoff {name} {
+    global kit_rcx_rules corner_capacitance
+    set_kit_cut_resistance
+    repair_wire_order $name
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_rcx_rules
     write_spef $name.spef
