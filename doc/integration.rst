@@ -124,9 +124,8 @@ Test
   revision uses spares without changing a chain, so both revisions have
   the same chains. A shift must run for the longest chain, 1,457 flops in
   the released configuration and 1,459 in the compact derivative. The
-  lengths below are those of the layouts of run
-  ``signoff_release_clean_1_5_b``, which did not pass sign-off (release
-  1.4: 594 on chains 0 to 6, 1,457 on chain 7).
+  lengths below are those of release 1.5 (release 1.4: 594 on chains 0
+  to 6, 1,457 on chain 7).
 
 ======  ==========  ========  =======
 chain   clock       released  compact

@@ -30,29 +30,42 @@ release  commit      change
                      utilization, at the targets and margins of 1.3
 =======  ==========  ==========================================================
 
-Work toward release 1.5
------------------------
+Release 1.5
+-----------
 
-Release 1.5 is to add a compact derivative of the same design and to mend
+Release 1.5 is the commit that added this section to the release
+notes. It adds a compact derivative of the same design and mends
 the reset load control of the COMMIT and SNAPSHOT transfers. Both memory
 configurations are laid out anew from the RTL of commit a7a3b72, in both
-revisions and both speed grades, so eight sign-off configurations are to
-be released. It is not released yet, and release 1.4 (1a2a1f7) remains the
-signed-off product.
+revisions and both speed grades, and all eight sign-off configurations end
+SIGNOFF PASS.
 
-The second clean ``make signoff SIGNOFF_FLAGS=--record``, of commit
-81174cd (run ``signoff_release_clean_1_5_b``,
-``runs/signoff_release_clean.rst``), failed the released configuration
-in all four of its sign-offs on one check: the flow's extraction leaves
-net11726 in two pieces that no resistor joins, and sign-off's parasitics
-check fails on it. Every other check of those four passed, at +0.349 ns of
-setup at 8.0 ns. The derivative's sign-offs were run by hand in the same
-checkout on the run's databases, as the session ran out of time
-(both ECO sign-offs SIGNOFF PASS; the base sign-offs, made without
-``--record``, pass every check but the record). The flow now stops at any extraction that leaves a net
-in pieces (``scripts/spef_split_nets.py``), and the next clean run must
-pass it.
+Every file that builds or judges the design is as in commit ef88df7, and
+the commits after it change only documents, run records, pictures and the
+README's table script. The figures come from two clean runs
+(``runs/signoff_release_clean.rst``):
 
+* The released configuration: ``make signoff-one SIGNOFF_FLAGS=--record``
+  of ef88df7 (run ``signoff_release_clean_1_5_d``), which built and signed
+  off both revisions in both grades and ran every own check on both
+  layouts.
+* The compact derivative: ``make signoff SIGNOFF_FLAGS=--record`` of
+  1c77689 (run ``signoff_release_clean_1_5_c``). Its four sign-offs and
+  every own check passed. The released configuration failed in that run,
+  because sign-off extracts the final database, which 1c77689 did not yet
+  repair. ef88df7 changes only the final stage, and it rebuilds the
+  derivative's final databases, DEF, netlists and SPEF equal byte for byte.
+
+The hand-off views of all four layouts, with the SDC of both grades, were
+written from the runs' final databases in checkouts of the runs' commits.
+
+Extraction (``runs/wire_order_1_5.rst``): OpenROAD's wire ordering, which
+its extractor runs first, left net11726 of the released base in two
+pieces, and sign-off's parasitics check failed on it in run
+``signoff_release_clean_1_5_b``. ``scripts/wire_order_repair.py`` finds
+such nets and gives the same wire statements in an order that the ordering
+joins. The flow re-encodes them before it writes the final database and
+before each extraction, with the same shapes.
 
 Compact derivative:
 
@@ -99,10 +112,16 @@ pending slot, the first sample of a re-enabled unit, when ARM acts, the
 read value of COMMIT, when SAMPLE_RESET is set, a frame cut by a ring reset
 release, and that the clocks run continuously.
 
-The first attempt, run ``signoff_release_clean_1_5_a`` of a56a920 (the
-compact derivative alone, with the released configuration rebuilt as 1.4),
-passed its four base sign-offs and stopped when the disk filled up during
-the ECO sign-offs (``runs/signoff_release_clean.rst``).
+Earlier attempts (``runs/signoff_release_clean.rst``): run
+``signoff_release_clean_1_5_a`` of a56a920 (the compact derivative alone,
+with the released configuration rebuilt as 1.4) passed its four base
+sign-offs and stopped when the disk filled up during the ECO sign-offs.
+Run ``signoff_release_clean_1_5_b`` of 81174cd failed the released
+configuration's four sign-offs on net11726 alone, and its derivative's
+sign-offs were run by hand.
+
+The figures of release 1.5 are in the README and in
+``runs/timing_*_1_5_c.rst`` and ``runs/timing_*_1_5_d.rst``.
 
 Release 1.4
 -----------

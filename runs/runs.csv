@@ -81,3 +81,5 @@ c3,2026-12-27,8c1dd2d,6_final,0.360,0.000,0.087,0,,,"compact derivative laid out
 c3eco,2026-12-27,367b180,6_final,-0.273,,0.079,0,,,"hop hold on c3: first stopped on net _05159_ over the fanout limit (fixed in 367b180 by splitting a net's spare loads over several buffers); then flow's final report at 8.0 ns setup -0.273 ns on the hop hold counter's nine-cell path over ring-group spares 100 to 200 um apart, loop +0.715 ns; 181 patch cells mapped onto 338 spare cells"
 c3eco2,2026-12-27,81174cd,6_final,0.360,0.000,0.078,0,,,"c3eco with the binding refinement of 81174cd (106, 46, 22, 21, 22 and 7 items moved in six rounds): setup +0.360 ns at 8.0 ns (the base's own worst path), hold +0.078 ns, loop +0.753 ns, 403 spares used, 13 spare buffers for long wires"
 signoff_release_clean_1_5_b,2026-12-27,81174cd,6_final,0.349,0.000,0.093,0,0,807671,"make signoff SIGNOFF_FLAGS=--record in a clean checkout from 09:20:30: GDS 10:12:30 (released) and 10:04:44 (compact); fmtrig, fmtrig_125, fmtrig_eco and fmtrig_125_eco SIGNOFF FAIL on parasitics alone (net11726 left in two pieces by the flow's extraction), setup +0.859/+0.349 ns, hold +0.093 ns, 41.3/43.8 mW base; compact sign-offs run by hand in the same checkout (base without --record: 29 checks pass, record fails; setup +0.803/+0.293 ns, hold +0.089 ns, 39.2/41.6 mW); make signoff stopped at 12:16 during the compact base sign-offs; compact ECO sign-offs by hand with --record: SIGNOFF PASS (setup +0.802/+0.292 ns, hold +0.088 ns); not a release run"
+signoff_release_clean_1_5_c,2026-12-27,1c77689,6_final,0.349,0.000,0.093,0,0,807671,"make signoff SIGNOFF_FLAGS=--record in a clean checkout from 12:54:46: layouts equal to run b; fmtrig and fmtrig_125 SIGNOFF FAIL on parasitics (net11726: sign-off extracts final.odb itself, which kept the router's encoding); released ECO sign-offs stopped; fmtrig_compact, fmtrig_compact_125, fmtrig_compact_eco and fmtrig_compact_125_eco SIGNOFF PASS (setup +0.803/+0.293/+0.802/+0.292 ns) with every own check; ended 15:59:16"
+signoff_release_clean_1_5_d,2026-12-27,ef88df7,6_final,0.349,0.000,0.093,0,0,807671,"make signoff-one SIGNOFF_FLAGS=--record in a clean checkout from 14:40:16, released configuration alone: final database written with net11726 re-encoded; fmtrig, fmtrig_125, fmtrig_eco and fmtrig_125_eco SIGNOFF PASS (setup +0.859/+0.349/+0.859/+0.349 ns, hold +0.093/+0.093/+0.091/+0.091 ns) with every own check; 135 minutes"

@@ -47,6 +47,40 @@ fmtrig_125_eco,setup_slack_ns,0.34902
 fmtrig_125_eco,synth_cells,31514
 fmtrig_125_eco,timed_endpoints,31569
 fmtrig_125_eco,wire_length_um,2.71661e+06
+fmtrig_compact,bench_cycles,20293
+fmtrig_compact,bench_throughput_msps,117.509
+fmtrig_compact,bench_trigger_latency_cycles,16
+fmtrig_compact,cell_area_um2,768854
+fmtrig_compact,core_area_um2,2.75784e+06
+fmtrig_compact,die_area_um2,2.83553e+06
+fmtrig_compact,excepted_endpoints,5176
+fmtrig_compact,exceptions,26
+fmtrig_compact,hold_slack_ns,0.088991
+fmtrig_compact,max_delays_ns,48.51
+fmtrig_compact,multicycles,3
+fmtrig_compact,period_ns,8.51
+fmtrig_compact,power_mw,39.2183
+fmtrig_compact,setup_slack_ns,0.803303
+fmtrig_compact,synth_cells,31435
+fmtrig_compact,timed_endpoints,29941
+fmtrig_compact,wire_length_um,2.41001e+06
+fmtrig_compact_125,bench_cycles,20396
+fmtrig_compact_125,bench_throughput_msps,125
+fmtrig_compact_125,bench_trigger_latency_cycles,16
+fmtrig_compact_125,cell_area_um2,768854
+fmtrig_compact_125,core_area_um2,2.75784e+06
+fmtrig_compact_125,die_area_um2,2.83553e+06
+fmtrig_compact_125,excepted_endpoints,5176
+fmtrig_compact_125,exceptions,26
+fmtrig_compact_125,hold_slack_ns,0.088991
+fmtrig_compact_125,max_delays_ns,48
+fmtrig_compact_125,multicycles,3
+fmtrig_compact_125,period_ns,8
+fmtrig_compact_125,power_mw,41.5715
+fmtrig_compact_125,setup_slack_ns,0.293302
+fmtrig_compact_125,synth_cells,31435
+fmtrig_compact_125,timed_endpoints,29941
+fmtrig_compact_125,wire_length_um,2.41001e+06
 fmtrig_compact_125_eco,bench_cycles,41259
 fmtrig_compact_125_eco,bench_throughput_msps,125
 fmtrig_compact_125_eco,bench_trigger_latency_cycles,16

@@ -1,6 +1,76 @@
 Sign-off of both revisions from a clean checkout
 ================================================
 
+Release 1.5
+-----------
+
+Two runs make release 1.5, because the first of them showed that
+sign-off extracts the final database itself (``runs/wire_order_1_5.rst``).
+
+Run ``signoff_release_clean_1_5_c``: ``make signoff SIGNOFF_FLAGS=--record``
+of commit 1c77689 (the extraction's wire order repair), cloned into an
+empty folder with ``build`` a link to an empty cache folder, started at
+12:54:46. The base flows reached GDS at 13:50:46 (released) and 13:43:13
+(compact derivative), and the derivative's ECO layout at 14:07:21. Both
+layouts are equal to those of run ``signoff_release_clean_1_5_b``
+(``final.def`` equal but for its date line, and the same ``synth.v``).
+
+* The released base's two sign-offs failed sign-off's parasitics check on
+  net11726 alone (28 checks passed), at 14:28 and 14:31, because sign-off
+  extracts ``final.odb``, which still held the router's encoding. Its own
+  checks passed.
+* The released ECO's layout was built and its two sign-offs were started
+  at 14:38 and 14:43. They were stopped between 14:45 and 14:59, since
+  the same failure was certain and their DRC left the machine short of
+  memory beside run ``d``'s flow and a CI run (5 GB free). The ECO's own checks
+  were stopped with them.
+* ``make signoff`` then ran the derivative: ``fmtrig_compact`` and
+  ``fmtrig_compact_125`` SIGNOFF PASS at 15:19 and 15:21, with every own
+  check of the base (clock tree 2.449 ns of insertion and 0.452 ns of skew
+  at the slow corner, top metal, the eight chains, the four-state reset,
+  latency, ``eco-base-unchanged``), and ``fmtrig_compact_eco`` and
+  ``fmtrig_compact_125_eco`` SIGNOFF PASS at 15:55 and 15:59, with every
+  own check of the ECO revision (clock tree, top metal, changed layers:
+  Metal1 to Metal5 and Via1 to Via4 with no component added, removed or
+  moved, the eight chains, the four-state reset, latency). ``make
+  signoff`` ended at 15:59:16 with exit status 2, for the released
+  configuration.
+
+Run ``signoff_release_clean_1_5_d``: ``make signoff-one SIGNOFF_FLAGS=--record``
+of commit ef88df7 (the final database written with the repaired encoding),
+the released configuration alone, cloned into an empty folder with
+``build`` a link to an empty cache folder, started at 14:40:16, beside the rest of run ``c``. It reached GDS at
+15:44:34 and the ECO layout's GDS at 16:22:35, and ended at 16:55:36 with
+exit status 0 after 135 minutes.
+
+=====================  ==========================  =============================
+configuration          verdict                     figures
+=====================  ==========================  =============================
+``fmtrig``             SIGNOFF PASS, 29 checks     setup +0.859 ns, hold +0.093 ns
+``fmtrig_125``         SIGNOFF PASS, 29 checks     setup +0.349 ns, 43.8 mW
+``fmtrig_eco``         SIGNOFF PASS, 30 checks     setup +0.859 ns, hold +0.091 ns
+``fmtrig_125_eco``     SIGNOFF PASS, 30 checks     setup +0.349 ns, 43.0 mW
+=====================  ==========================  =============================
+
+Every own check passed on both layouts: clock tree (2.684 ns of insertion
+and 0.555 ns of skew at the slow corner by the own check), top metal, the
+eight chains, the four-state reset, latency, ``eco-base-unchanged`` and the
+ECO's changed layers (Metal1 to Metal5 and Via1 to Via4, no component
+added, removed or moved). The bad inputs of the clock tree and top metal
+checks were rejected. The layouts are those of runs ``b`` and ``c``: the
+final DEF differs from run ``c``'s only in the order of net11726's first
+two statements, in both revisions, and the sign-off figures are equal.
+
+The derivative's figures come from run ``c``. The commits between 1c77689
+and ef88df7 change only the final stage and move the repair into a step of
+its own. The final stage of ef88df7, run by hand on run ``c``'s
+``5_4_hold_fix.odb`` of the compact base and of the compact ECO revision,
+wrote ``final.odb``, ``final.def``, ``final.v`` and the SPEF equal byte for
+byte (the SPEF's date line aside) to run ``c``'s, so the derivative's
+layouts and sign-off inputs at ef88df7 are those that run ``c`` signed
+off. The released base's ``5_4_hold_fix.odb`` of run ``d`` is equal byte
+for byte to run ``c``'s.
+
 Release 1.5, second attempt
 ---------------------------
 

@@ -44,16 +44,16 @@ that segment first and the one to (2328000,         2
 Fix
 ---
 
-Commit 1c77689. Before ``extract_parasitics``, ``extract_as_signoff``
+Commit 1c77689, with the step moved before the final database is written
+in ef88df7 (below). Before ``extract_parasitics``, ``extract_as_signoff``
 writes the database in memory to a file, and
 ``scripts/wire_order_repair.py`` orders a copy of every wire in OpenROAD's
 Python, lists the nets whose pins end in more than one tree, and for each
 tries the same statements in other orders (each segment moved to the front
 in turn, then the list reversed) until the ordering joins the pins. The
 extraction session re-encodes those nets from the generated Tcl. The
-shapes, vias and patches do not change, the database on disk keeps the
-router's encoding, and ``spef_split_nets.py`` still stops the flow if a
-net comes out in pieces.
+shapes, vias and patches do not change, and ``spef_split_nets.py`` still
+stops the flow if a net comes out in pieces.
 
 We ran ``flow/extract.tcl`` of 1c77689 by hand on a copy of the run's
 final database:
@@ -77,6 +77,45 @@ renamed 41. No other net's section of the SPEF changed, and three coupling
 capacitors name the renamed node. On the other final databases of the
 run, the script finds net11726 in the released ECO revision and no net in
 the compact derivative's base or ECO revision.
+
+Sign-off extracts the database
+------------------------------
+
+Run ``signoff_release_clean_1_5_c`` (``make signoff`` of 1c77689) repaired
+net11726 at every extraction of the released flow, and the flow's SPEF had
+every net joined. Sign-off's parasitics check still failed on net11726 at
+every corner:
+
+.. code-block:: text
+
+   1 of 46076 loaded nets have no or partial parasitics (unrouted or open?): net11726
+
+Sign-off does not read the flow's SPEF. It runs its own extraction on
+``final.odb`` (``parasitics/slow_1p08V_125C.tcl`` in its run folder), and
+the database still held the router's encoding, because 1c77689 re-encoded
+the wires only in the extraction session's memory.
+
+Commit ef88df7 moves the repair into its own step, ``repair_wire_order``,
+which the final stage runs before it writes ``final.odb`` and
+``final.def``, and which every extraction still runs first. We ran the new
+final stage by hand on run ``c``'s released ``5_4_hold_fix.odb`` and then
+the extraction as sign-off's script makes it on the new ``final.odb``:
+
+===========================================  ===============  ================
+released base                                run ``c``        ef88df7
+===========================================  ===============  ================
+nets split in ``final.odb``'s encoding       1 (net11726)     0
+sign-off's extraction of ``final.odb``       net11726 split   every net joined
+``final.def`` against run ``c``                               first two
+                                                              statements of
+                                                              net11726 swapped
+===========================================  ===============  ================
+
+Net11726's 35 statements are equal as a set to the router's. The same
+final stage on run ``c``'s compact base and compact ECO databases, which
+have no split net, wrote ``final.odb``, ``final.def``, ``final.v`` and
+``final.spef`` equal byte for byte (the SPEF's date line aside) to run
+``c``'s.
 
 Not checked
 -----------

@@ -19,32 +19,31 @@ cycles, in a die of 2,381.40 x 1,190.70 um, 8.9% smaller. Each
 configuration has two revisions, the base and the ECO revision with the
 hop hold (LOOP_CTRL bits 7 to 3) as a metal-only change on the base's
 spare cells, and each layout is signed off at 117.5 MHz (8.51 ns) and at
-125 MHz (8.0 ns). Release 1.4 (commit 1a2a1f7) is the signed-off
-product, in the released configuration only. Release 1.5 is to add the
-compact derivative and to mend the reset load control of the COMMIT and
-SNAPSHOT transfers, with both configurations laid out anew from the RTL of
-commit a7a3b72, and is not complete. Releases are named by commit
-(`doc/release.rst`), where earlier releases' tables and histories are
-kept.
+125 MHz (8.0 ns). Release 1.5 (the commit that adds its release notes) is the
+signed-off product, in both memory configurations. It adds the compact derivative and
+mends the reset load control of the COMMIT and SNAPSHOT transfers, with
+both configurations laid out anew from the RTL of commit a7a3b72.
+Releases are named by commit (`doc/release.rst`), where earlier releases'
+tables and histories are kept.
 
-![Routed layout of the compact derivative's base, run signoff_release_clean_1_5_b](runs/route_compact_1_5_b_small.png)
+![Routed layout of the compact derivative's base, run signoff_release_clean_1_5_c](runs/route_compact_1_5_c_small.png)
 
 ## Targets and results
 
-Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` of
-commit 81174cd in a clean checkout (run `signoff_release_clean_1_5_b`,
-`runs/signoff_release_clean.rst`). Slacks are sign-off's own. The run is not a
-release run: the released configuration failed sign-off's parasitics check
-in all four of its sign-offs on one net that the flow's extraction leaves
-in pieces (open items), and every other check of those four passed. The
-session ran out of time before `make signoff` reached the compact
-derivative's sign-offs, so they were run by hand in the same checkout on
-the run's databases, the two base sign-offs without `--record`, which
-fails their record check.
+The released configuration's figures come from one
+`make signoff-one SIGNOFF_FLAGS=--record` of commit ef88df7 in a clean
+checkout (run `signoff_release_clean_1_5_d`), and the compact
+derivative's from one `make signoff SIGNOFF_FLAGS=--record` of commit
+1c77689 in a clean checkout (run `signoff_release_clean_1_5_c`), whose
+released sign-offs failed because sign-off extracts the final database
+itself (`runs/wire_order_1_5.rst`). The derivative's final databases,
+DEF, netlists and SPEF built by ef88df7 are equal byte for byte to run
+`c`'s (`runs/signoff_release_clean.rst`). Slacks are sign-off's own.
+`scripts/readme_table.py` wrote the table from the two runs' reports.
 
 | target | limit | released base, 8.51 ns | released base, 8.0 ns | released ECO, 8.51 ns | released ECO, 8.0 ns | compact base, 8.51 ns | compact base, 8.0 ns | compact ECO, 8.51 ns | compact ECO, 8.0 ns |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (parasitics) | SIGNOFF FAIL (parasitics) | SIGNOFF FAIL (parasitics) | SIGNOFF FAIL (parasitics) | SIGNOFF FAIL (record: run by hand without `--record`, every other check passes) | SIGNOFF FAIL (record: run by hand without `--record`, every other check passes) | SIGNOFF PASS (run by hand) | SIGNOFF PASS (run by hand) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | setup, `func`, slow corner, 5% OCV | >= +0.10 ns at 8.51 ns; >= +0.05 ns at 8.0 ns | +0.859 ns | +0.349 ns | +0.859 ns | +0.349 ns | +0.803 ns | +0.293 ns | +0.802 ns | +0.292 ns |
 | hold, `func`, fast corner | >= +0.05 ns | +0.093 ns | +0.093 ns | +0.091 ns | +0.091 ns | +0.089 ns | +0.089 ns | +0.088 ns | +0.088 ns |
 | recovery slow, removal fast | at 8.0 ns: recovery >= +0.15 ns base, +0.05 ns ECO; removal >= +0.05 ns | +2.444 ns, +0.165 ns | +1.934 ns, +0.165 ns | +2.442 ns, +0.164 ns | +1.932 ns, +0.164 ns | +2.351 ns, +0.181 ns | +1.841 ns, +0.181 ns | +2.349 ns, +0.181 ns | +1.839 ns, +0.181 ns |
@@ -54,7 +53,7 @@ fails their record check.
 | static IR drop | <= 3% per rail | 0.12% (1.4 mV) | 0.12% (1.5 mV) | 0.12% (1.4 mV) | 0.12% (1.5 mV) | 0.09% (1.1 mV) | 0.10% (1.2 mV) | 0.09% (1.1 mV) | 0.10% (1.2 mV) |
 | power, workload | 54.0 mW base, 53.4 mW ECO; at 8.0 ns 57.4 and 56.8 mW | 41.3 mW | 43.8 mW | 40.6 mW | 43.0 mW | 39.2 mW | 41.6 mW | 38.2 mW | 40.5 mW |
 | DRC violations | 0, no waiver | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| coverage lines, branches; mutants all, control | 90%; 26 of 30 and 14 of 20 | 99.2%, 98.8%; 90.0%, 95.0% | 99.2%, 98.8%; 90.0%, 95.0% | 99.2%, 98.8%; 90.0%, 95.0% | 99.2%, 98.8%; 90.0%, 95.0% | 99.2%, 98.8%; 86.7%, 100.0% | 99.2%, 98.8%; 86.7%, 100.0% | 99.2%, 98.8%; 90.0%, 100.0% | 99.2%, 98.8%; 90.0%, 100.0% |
+| coverage lines, branches; mutants all, control | 90%; 26 of 30 and 14 of 20 | 99.3%, 98.8%; 90.0%, 95.0% | 99.3%, 98.8%; 90.0%, 95.0% | 99.3%, 98.9%; 90.0%, 95.0% | 99.3%, 98.9%; 90.0%, 95.0% | 99.3%, 98.8%; 86.7%, 100.0% | 99.3%, 98.8%; 86.7%, 100.0% | 99.3%, 98.8%; 90.0%, 100.0% | 99.3%, 98.8%; 90.0%, 100.0% |
 | clock insertion and skew at the slow corner (sign-off's figures) | <= 3.0 ns; <= 0.6 ns | 2.130 ns; 0.555 ns | 2.130 ns; 0.555 ns | 2.132 ns; 0.547 ns | 2.132 ns; 0.547 ns | 2.058 ns; 0.452 ns | 2.058 ns; 0.452 ns | 2.060 ns; 0.456 ns | 2.060 ns; 0.456 ns |
 | die; starting utilization (`floorplan_start.json`) | 2:1 at 53%; compact die at most 2,890,000 um2 | 2,494.80 x 1,247.40 um; 52.23% | same | same | same | 2,381.40 x 1,190.70 um; 52.60% | same | same | same |
 | spare cells; ECO | hop hold groups at half again of its need; metal only, no cell added, removed or moved | 1,042 logic, 151 flops | same | 304 spares used; 0 cells added, removed or moved; Metal1 to Metal5, Via1 to Via4 | same | 1,047 logic, 125 flops | same | 403 spares used; 0 cells added, removed or moved; Metal1 to Metal5, Via1 to Via4 | same |
@@ -104,15 +103,16 @@ Nothing stands in `signoff/pending`. What remains open or weak:
     copy was also seen to fail from reset, by hand in the capture path
     bench.
 - Layout:
-  - In run `signoff_release_clean_1_5_b` the flow's extraction left
-    net11726 of the released base (`place11726` to eight inputs) in two
-    pieces that no resistor joins, although every pin is reached and
-    sign-off's routing check passes. Sign-off's parasitics check fails on
-    it at every corner, in both revisions, since the ECO keeps the net.
-    Rerouting the net in place gave the same wires and the same split, so
-    the cause is not found. The flow now stops at any extraction that
-    leaves a net so (`scripts/spef_split_nets.py`), which the next run
-    must pass.
+  - OpenROAD's wire ordering, which its extractor runs first, left
+    net11726 of the released base in two pieces for the router's
+    encoding, and sign-off's parasitics check failed on it in run
+    `signoff_release_clean_1_5_b`. The flow re-encodes such wires with the
+    same statements in another order before it writes the final database
+    and before each extraction (`scripts/wire_order_repair.py`,
+    `runs/wire_order_1_5.rst`). The cause inside the ordering was narrowed
+    to the statement order and not traced further. The repair tries one
+    order per segment and the reversed list, and stops the flow if none
+    joins the net.
   - The compact derivative's hop hold on its own netlists is 181 logic
     cells, mapped onto 338 spare cells. Its binding is refined after the
     greedy pass, which trial `c3eco` needed at 8.0 ns.
@@ -122,10 +122,16 @@ Nothing stands in `signoff/pending`. What remains open or weak:
     as built, and its spare flop `spare_reserve_23_q_0` is an
     `sg13g2_sdfrbpq_2`, which the ECO does not count as a spare flop.
   - Clock skew is 0.555 ns of the 0.6 ns limit in the released base of
-    run `signoff_release_clean_1_5_b` (release 1.4: 0.493 ns).
+    run `signoff_release_clean_1_5_d` (release 1.4: 0.493 ns).
   - The clock balance stage, the hold cells at SRAM inputs and the
     `sg13g2_buf_4` reset trees of release 1.4 are unchanged in the flow,
     and their counts were not measured again on the new layouts.
+- Release run: the figures of release 1.5 come from two clean runs of two
+  commits, the released configuration's from ef88df7 and the compact
+  derivative's from 1c77689, with the derivative's final databases, DEF,
+  netlists and SPEF shown equal byte for byte at ef88df7. No single
+  `make signoff` of the release commit was run, for want of time in the
+  session.
 - Both configurations:
   - The loop's register-to-register slack is read from the flow's report
     on the same extraction. Sign-off keeps only the worst path into each
@@ -173,7 +179,10 @@ without a reset change only at clock edges when resets fall at random
 points of the cycle,
 `scripts/compare_builds.py` compares two builds stage by stage,
 `scripts/spef_split_nets.py` stops the flow at an extraction that leaves
-a net's pins in pieces,
+a net's pins in pieces, `scripts/wire_order_repair.py` (run in
+OpenROAD's Python) re-encodes the routed wires that OpenROAD's wire
+ordering would split, before the final database is written and before
+each extraction, `scripts/readme_table.py` writes the table above,
 `scripts/power_breakdown.py` splits sign-off's power by cell group and
 unit, `scripts/changed_layers.py` lists the layers that the ECO
 changes, `scripts/path_classes.py` groups sign-off's timing endpoints
@@ -201,16 +210,22 @@ make signoff       # both configurations and both revisions from a clean
 Each target takes `VARIANT=compact` for the compact derivative, which
 builds in `build/fmtrig_compact` and `build/eco_layout_compact`. CI runs
 everything for both configurations: in 13 minutes 22 seconds on a clean
-clone of ea6150e, and in 38 minutes 54 seconds on a clean clone of
-81174cd while `make signoff` ran beside it. Nothing had to be left out.
+clone of ea6150e, and in 32 minutes 10 seconds on a clean clone of
+ef88df7 while two layout runs went on beside it. Nothing had to be left
+out. The bank rule proofs run under a time limit of 150 seconds of wall
+clock each, so a heavily loaded machine can time them out: a CI run of
+12f7df6 at `nice -n 10` beside four sign-offs failed when the proof of
+the broken bank map copy timed out before its counterexample, which the
+same proof then reached in 45 seconds at normal priority.
 
 `build/` may be a link to a cache folder. Every stage reruns when the
 content of its inputs changes, and every stage runs at a pinned thread
 count, so a rebuild repeats the layout. For release 1.0 the base flow took
 22 minutes from a clean checkout. The whole `make signoff` from a clean
 checkout took 96 minutes for release 1.2, 149 minutes for release 1.3
-with four sign-offs, and 115 minutes for release 1.4. The second
-attempt at 1.5 reached both GDS files in 52 minutes and the released
-configuration's four sign-offs in 154 minutes
-(`runs/signoff_release_clean.rst`).
+with four sign-offs, and 115 minutes for release 1.4. For release 1.5,
+run `signoff_release_clean_1_5_c` reached both GDS files in 56 minutes
+and ended after 185 minutes (its released ECO sign-offs stopped), and run
+`signoff_release_clean_1_5_d`, the released configuration alone beside
+it, took 135 minutes (`runs/signoff_release_clean.rst`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
