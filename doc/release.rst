@@ -28,13 +28,17 @@ release  commit      change
 1.3      628a942     a 125 MHz speed grade of both revisions on the same layouts
 1.4      1a2a1f7     area recovery into the outline drawn for 53% starting
                      utilization, at the targets and margins of 1.3
+1.5      d086b59     the compact derivative (six 1024x32 SRAMs in a 2:1
+                     outline 8.9% smaller), the reset load control of the
+                     COMMIT and SNAPSHOT transfers mended, both
+                     configurations laid out anew
 =======  ==========  ==========================================================
 
 Release 1.5
 -----------
 
-Release 1.5 is the commit that added this section to the release
-notes. It adds a compact derivative of the same design and mends
+Release 1.5 is commit d086b59, which added this section to the
+release notes. It adds a compact derivative of the same design and mends
 the reset load control of the COMMIT and SNAPSHOT transfers. Both memory
 configurations are laid out anew from the RTL of commit a7a3b72, in both
 revisions and both speed grades, and all eight sign-off configurations end

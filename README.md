@@ -19,8 +19,8 @@ cycles, in a die of 2,381.40 x 1,190.70 um, 8.9% smaller. Each
 configuration has two revisions, the base and the ECO revision with the
 hop hold (LOOP_CTRL bits 7 to 3) as a metal-only change on the base's
 spare cells, and each layout is signed off at 117.5 MHz (8.51 ns) and at
-125 MHz (8.0 ns). Release 1.5 (the commit that adds its release notes) is the
-signed-off product, in both memory configurations. It adds the compact derivative and
+125 MHz (8.0 ns). Release 1.5 (commit d086b59) is the signed-off
+product, in both memory configurations. It adds the compact derivative and
 mends the reset load control of the COMMIT and SNAPSHOT transfers, with
 both configurations laid out anew from the RTL of commit a7a3b72.
 Releases are named by commit (`doc/release.rst`), where earlier releases'
