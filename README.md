@@ -112,7 +112,9 @@ Nothing stands in `signoff/pending`. What remains open or weak:
     `runs/wire_order_1_5.rst`). The cause inside the ordering was narrowed
     to the statement order and not traced further. The repair tries one
     order per segment and the reversed list, and stops the flow if none
-    joins the net.
+    joins the net. It reads the router's patches from odb's raw wire
+    encoding, with the operation codes of OpenROAD 26Q2, and stops on a
+    patch that does not decode as it expects.
   - The compact derivative's hop hold on its own netlists is 181 logic
     cells, mapped onto 338 spare cells. Its binding is refined after the
     greedy pass, which trial `c3eco` needed at 8.0 ns.
