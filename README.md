@@ -211,8 +211,8 @@ make signoff       # both configurations and both revisions from a clean
 
 Each target takes `VARIANT=compact` for the compact derivative, which
 builds in `build/fmtrig_compact` and `build/eco_layout_compact`. CI runs
-everything for both configurations: in 13 minutes 22 seconds on a clean
-clone of ea6150e, and in 32 minutes 10 seconds on a clean clone of
+everything for both configurations: in 13 minutes 52 seconds on a clean
+clone of 762ee8e, and in 32 minutes 10 seconds on a clean clone of
 ef88df7 while two layout runs went on beside it. Nothing had to be left
 out. The bank rule proofs run under a time limit of 150 seconds of wall
 clock each, so a heavily loaded machine can time them out: a CI run of
