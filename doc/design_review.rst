@@ -345,9 +345,10 @@ and the 1.2 timing records. Five faults were found.
        1.2 base and +0.263 ns in its ECO), so about -0.20 and -0.25 ns at
        8.0 ns, and the metal-only ECO cannot buffer it.
      - Recovery is a budget row with +0.15 ns in the base. Each region of
-       the sample domain has its own two-stage synchronizer, all released
-       on the same edge from the timed ``rst_n``, so the reset nets stay
-       inside their regions and the first accepted sample does not move.
+       the sample domain has its own two-stage synchronizer in the RTL,
+       all released on the same edge from the timed ``rst_n``, so the
+       first accepted sample does not move. Synthesis merges the six into
+       one (specification, Resets).
      - ``runs/timing_classes_1_3.rst`` (reset release class before and
        after), the locked bench's reset runs, ``scripts/reset_xcheck.py``
        and the scan shift simulation

@@ -100,7 +100,8 @@ exactly three bytes with CONSUMED set. A packet cut short by a reset
 upstream, or restarted by the master, is therefore dropped, and the master
 sends it again. The first byte that a node takes after its reset is
 handled as a header, so the rest of a frame cut by the release is
-forwarded and never performed.
+handled as a frame of its own. The rest of a cut three-byte packet is too
+short to be performed.
 
 Registers
 ---------

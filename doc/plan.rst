@@ -449,8 +449,7 @@ synchronously to ``clk`` (see the integration notes), so that both copies
 of the block start their timestamps on the same edge. Each reset is also
 synchronized into the other domain.
 
-In the sample domain each region has its own synchronizer, placed among its
-registers, so that no reset net has to cross the die in one cycle:
+In the sample domain the RTL gives each region its own synchronizer:
 
 =========================  =============================================
 synchronizer               registers
@@ -463,11 +462,14 @@ synchronizer               registers
 ``u_rst_sync_readout``     readout
 =========================  =============================================
 
-All six have the same two stages and take ``rst_n`` directly. Its release
-is timed into every first stage from the chip's register (recovery), so
-every region leaves reset on the same edge. A release that missed that
-timing could free the regions a cycle apart, which is why the recovery of
-``rst_n`` is a checked path and not a false path.
+All six have the same two stages and take ``rst_n`` directly. Their inputs
+are alike, so synthesis merges the six into one (``u_rst_sync_capture``),
+and placement builds one reset tree from it for every region. The release of
+``rst_n`` is timed from the chip's register into that synchronizer
+(recovery), so both copies of the block leave reset on the same edge. A
+release that missed that timing could free the two copies a cycle apart,
+which is why the recovery of ``rst_n`` is a checked path and not a false
+path.
 
 =======================  ==============================================
 reset                    effect
@@ -714,8 +716,8 @@ takes the area where it is:
 * ABC maps for delay with no buffering or sizing; placement repair buffers
   and sizes with the wires known. Its buffers had been counted at the
   floorplan and then reworked.
-* The regional reset nets, which ABC's buffers had split, get a buffer tree
-  built by place in the detail placement stage, eight loads a buffer.
+* The reset nets, which ABC's buffers had split, get a buffer tree built by
+  place in the detail placement stage, eight loads a buffer.
 * All logic keeps the delay mapping, and the RTL stays frozen.
 
 The synthesized netlist is 32,436 logic cells in 632,133 um2 at the

@@ -154,8 +154,8 @@ both revisions with the SDC of both grades.
   ``sg13g2_dfrbpq_1``, whose scan twin ``sg13g2_sdfrbpq_1`` is 63.50 um2
   against 68.95 (no register uses an inverted output), and ABC no longer
   buffers or sizes. The RTL stays frozen at 1.3's (23f3610).
-* Placement builds each regional reset net's buffer tree by place, eight
-  loads a buffer; the placer's repair had strung them as chains of up to 15
+* Placement builds each reset net's buffer tree by place, eight loads a
+  buffer; the placer's repair had strung them as chains of up to 15
   buffers once ABC's fanout buffers were gone.
 * Clock tree: each SRAM's clock hangs on the leaf net of its bank's clock
   gate through three buffers, so that it follows its data registers. A new

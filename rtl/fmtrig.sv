@@ -44,11 +44,11 @@ module fmtrig
   logic rst_ring_n;          // sample reset on ring_clk
 
   // SAMPLE RESET RELEASE
-  // Each region of the sample domain has a synchronizer of its own, placed
-  // among its registers, so that no reset net crosses the die within one
-  // cycle. The chip releases rst_n from a register on clk and its recovery
-  // into every first stage is timed, so every region leaves reset on the
-  // same edge.
+  // Each region of the sample domain has a synchronizer of its own here.
+  // Their inputs are alike, so synthesis merges them into u_rst_sync_capture
+  // (specification, Resets). The chip releases rst_n from a register on clk
+  // and its recovery into the synchronizer is timed, so both copies of the
+  // block leave reset on the same edge.
   reset_sync u_rst_sync_input (
     .clk       (clk),
     .rst_in_n  (rst_n),

@@ -81,13 +81,11 @@ Nothing stands in `signoff/pending`. What remains open or weak:
     assertion: the ring node's read data, and falls of the arm request,
     five gate enables and a transfer start cut by the ring reset. Each
     allowance is listed with its reason in the testbench.
-  - Synthesis merges the six regional reset synchronizers of the sample
-    domain into one (`u_rst_sync_capture`), and the event reporter's reset
-    copy into the load control's, because their inputs are alike. The
-    specification's table of regional synchronizers therefore does not
-    describe the netlist. The reset trees are built by place from that one
-    synchronizer, and recovery and removal pass in every configuration.
-    This was found while checking the copies and was not changed.
+  - Synthesis merges the six regional reset synchronizers into one, as the
+    specification states, so one reset tree of the sample domain crosses
+    the die; recovery and removal pass in every configuration. It also
+    merges the event reporter's reset copy into the load control's. Neither
+    merge is kept from happening.
 - Compact derivative, verification:
   - Sign-off's mutant draw on the derivative leaves four survivors, within
     its bar (26 of 30 caught). Tests outside the locked bench catch all
