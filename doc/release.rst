@@ -44,24 +44,12 @@ configurations are laid out anew from the RTL of commit a7a3b72, in both
 revisions and both speed grades, and all eight sign-off configurations end
 SIGNOFF PASS.
 
-Every file that builds or judges the design is as in commit ef88df7, and
-the commits after it change only documents, run records, pictures and the
-README's table script. The figures come from two clean runs
-(``runs/signoff_release_clean.rst``):
-
-* The released configuration: ``make signoff-one SIGNOFF_FLAGS=--record``
-  of ef88df7 (run ``signoff_release_clean_1_5_d``), which built and signed
-  off both revisions in both grades and ran every own check on both
-  layouts.
-* The compact derivative: ``make signoff SIGNOFF_FLAGS=--record`` of
-  1c77689 (run ``signoff_release_clean_1_5_c``). Its four sign-offs and
-  every own check passed. The released configuration failed in that run,
-  because sign-off extracts the final database, which 1c77689 did not yet
-  repair. ef88df7 changes only the final stage, and it rebuilds the
-  derivative's final databases, DEF, netlists and SPEF equal byte for byte.
-
-The hand-off views of all four layouts, with the SDC of both grades, were
-written from the runs' final databases in checkouts of the runs' commits.
+The figures come from one ``make signoff SIGNOFF_FLAGS=--record`` of
+d086b59 in a clean checkout (run ``signoff_release_clean_1_5_e``,
+``runs/signoff_release_clean.rst``): all eight sign-offs SIGNOFF PASS, and
+every own check passed on all four layouts. The hand-off views of all four
+layouts, with the SDC of both grades, were written from that run's final
+databases in a checkout of d086b59.
 
 Extraction (``runs/wire_order_1_5.rst``): OpenROAD's wire ordering, which
 its extractor runs first, left net11726 of the released base in two
@@ -122,10 +110,14 @@ with the released configuration rebuilt as 1.4) passed its four base
 sign-offs and stopped when the disk filled up during the ECO sign-offs.
 Run ``signoff_release_clean_1_5_b`` of 81174cd failed the released
 configuration's four sign-offs on net11726 alone, and its derivative's
-sign-offs were run by hand.
+sign-offs were run by hand. Run ``signoff_release_clean_1_5_c`` of 1c77689
+passed the derivative's four sign-offs and failed the released base's on
+the same net, because sign-off extracts the final database itself. Run
+``signoff_release_clean_1_5_d`` of ef88df7, the released configuration
+alone, passed its four.
 
 The figures of release 1.5 are in the README and in
-``runs/timing_*_1_5_c.rst`` and ``runs/timing_*_1_5_d.rst``.
+``runs/timing_*_1_5_e.rst``.
 
 Release 1.4
 -----------

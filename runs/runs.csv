@@ -83,3 +83,4 @@ c3eco2,2026-12-27,81174cd,6_final,0.360,0.000,0.078,0,,,"c3eco with the binding 
 signoff_release_clean_1_5_b,2026-12-27,81174cd,6_final,0.349,0.000,0.093,0,0,807671,"make signoff SIGNOFF_FLAGS=--record in a clean checkout from 09:20:30: GDS 10:12:30 (released) and 10:04:44 (compact); fmtrig, fmtrig_125, fmtrig_eco and fmtrig_125_eco SIGNOFF FAIL on parasitics alone (net11726 left in two pieces by the flow's extraction), setup +0.859/+0.349 ns, hold +0.093 ns, 41.3/43.8 mW base; compact sign-offs run by hand in the same checkout (base without --record: 29 checks pass, record fails; setup +0.803/+0.293 ns, hold +0.089 ns, 39.2/41.6 mW); make signoff stopped at 12:16 during the compact base sign-offs; compact ECO sign-offs by hand with --record: SIGNOFF PASS (setup +0.802/+0.292 ns, hold +0.088 ns); not a release run"
 signoff_release_clean_1_5_c,2026-12-27,1c77689,6_final,0.349,0.000,0.093,0,0,807671,"make signoff SIGNOFF_FLAGS=--record in a clean checkout from 12:54:46: layouts equal to run b; fmtrig and fmtrig_125 SIGNOFF FAIL on parasitics (net11726: sign-off extracts final.odb itself, which kept the router's encoding); released ECO sign-offs stopped; fmtrig_compact, fmtrig_compact_125, fmtrig_compact_eco and fmtrig_compact_125_eco SIGNOFF PASS (setup +0.803/+0.293/+0.802/+0.292 ns) with every own check; ended 15:59:16"
 signoff_release_clean_1_5_d,2026-12-27,ef88df7,6_final,0.349,0.000,0.093,0,0,807671,"make signoff-one SIGNOFF_FLAGS=--record in a clean checkout from 14:40:16, released configuration alone: final database written with net11726 re-encoded; fmtrig, fmtrig_125, fmtrig_eco and fmtrig_125_eco SIGNOFF PASS (setup +0.859/+0.349/+0.859/+0.349 ns, hold +0.093/+0.093/+0.091/+0.091 ns) with every own check; 135 minutes"
+signoff_release_clean_1_5_e,2026-12-27,d086b59,6_final,0.349,0.000,0.093,0,0,807671,"make signoff SIGNOFF_FLAGS=--record of the release commit in a clean checkout from 18:09:41 to 20:57:58: all eight sign-offs SIGNOFF PASS (setup +0.859/+0.349/+0.859/+0.349 ns released, +0.803/+0.293/+0.802/+0.292 ns compact) with every own check of all four layouts; released final.odb equal byte for byte to run d"

@@ -4,8 +4,69 @@ Sign-off of both revisions from a clean checkout
 Release 1.5
 -----------
 
-Two runs make release 1.5, because the first of them showed that
-sign-off extracts the final database itself (``runs/wire_order_1_5.rst``).
+Run ``signoff_release_clean_1_5_e``: ``make signoff SIGNOFF_FLAGS=--record``
+of the release commit d086b59, cloned into an empty folder with ``build``
+a link to an empty cache folder, started at 18:09:41 on 2026-12-27. The
+base flows reached GDS at 18:41:21 (compact derivative) and 18:45:50
+(released), and the ECO layouts at 18:57:46 (compact derivative) and
+19:23:13 (released). The log ends at 20:57:58, after 168 minutes, with
+``make signoff-base: every step passed`` and ``make signoff-eco: every
+step passed`` for both configurations and no ``make signoff:`` failure
+line. The exit status on the log's last line is that of the logging
+command, not of ``make``, so ``make``'s own exit status was not kept. A
+CI run of f6fa834 ran beside it from 18:11 to 18:26, and the hand-off
+views below from 20:23 on.
+
+==========================  ========================  ==============================
+configuration               verdict                   figures
+==========================  ========================  ==============================
+``fmtrig``                  SIGNOFF PASS, 29 checks   setup +0.859 ns, 41.3 mW
+``fmtrig_125``              SIGNOFF PASS, 29 checks   setup +0.349 ns, 43.8 mW
+``fmtrig_eco``              SIGNOFF PASS, 30 checks   setup +0.859 ns, 40.6 mW
+``fmtrig_125_eco``          SIGNOFF PASS, 30 checks   setup +0.349 ns, 43.0 mW
+``fmtrig_compact``          SIGNOFF PASS, 29 checks   setup +0.803 ns, 39.2 mW
+``fmtrig_compact_125``      SIGNOFF PASS, 29 checks   setup +0.293 ns, 41.6 mW
+``fmtrig_compact_eco``      SIGNOFF PASS, 30 checks   setup +0.802 ns, 38.2 mW
+``fmtrig_compact_125_eco``  SIGNOFF PASS, 30 checks   setup +0.292 ns, 40.5 mW
+==========================  ========================  ==============================
+
+Hold is +0.093 ns (released base), +0.091 ns (released ECO), +0.089 ns
+(compact base) and +0.088 ns (compact ECO). Every own check passed on all
+four layouts: clock tree (2.684 ns of insertion and 0.555 ns of skew in
+the released base, 2.449 ns and 0.452 ns in the compact base, at the slow
+corner by the own check), top metal, the power straps against the
+sign-off configuration, the eight chains, the four-state reset, latency,
+``eco-base-unchanged`` for both bases, and the ECO's changed layers
+(Metal1 to Metal5 and Via1 to Via4, no component added, removed or moved)
+for both ECO revisions. The bad inputs of the clock tree and top metal
+checks were rejected. ``runs/signoff.csv`` came out of the run equal to
+the committed file.
+
+The released base's and ECO revision's ``final.odb`` and ``final.v`` are
+equal byte for byte to run ``d``'s, and ``strmcmp`` finds their GDS
+equal, though the files' bytes differ (from the library's date record
+on). Run ``c``'s compact databases are no longer on the machine, so the
+compact layouts were not compared with them. The timing excerpts of all eight sign-offs
+(``runs/timing_*_1_5_e.rst``, written by ``scripts/timing_excerpts.py``)
+equal those of runs ``c`` and ``d`` but for their title and source
+folder, and ``scripts/readme_table.py`` writes the same README table from
+this run as from those two.
+
+The hand-off views of all four layouts, with the SDC of both grades, were
+written from this run's final databases in a second checkout of d086b59
+(``make views image-final image-clock`` with ``OUT`` set to each layout
+folder). The pictures ``runs/route_1_5_e.png``,
+``runs/clock_tree_1_5_e.png``, ``runs/route_compact_1_5_e.png`` and
+``runs/clock_tree_compact_1_5_e.png`` come from those targets, and
+``runs/route_compact_1_5_e_small.png`` from ``flow/layout_image.py`` with
+``width=800`` on the compact base's ``final.def``. They are equal byte for
+byte to the pictures of runs ``c`` and ``d``.
+
+Earlier runs of release 1.5
+---------------------------
+
+Runs ``c`` and ``d`` came first, because run ``c`` showed that sign-off
+extracts the final database itself (``runs/wire_order_1_5.rst``).
 
 Run ``signoff_release_clean_1_5_c``: ``make signoff SIGNOFF_FLAGS=--record``
 of commit 1c77689 (the extraction's wire order repair), cloned into an

@@ -26,20 +26,16 @@ both configurations laid out anew from the RTL of commit a7a3b72.
 Releases are named by commit (`doc/release.rst`), where earlier releases'
 tables and histories are kept.
 
-![Routed layout of the compact derivative's base, run signoff_release_clean_1_5_c](runs/route_compact_1_5_c_small.png)
+![Routed layout of the compact derivative's base, run signoff_release_clean_1_5_e](runs/route_compact_1_5_e_small.png)
 
 ## Targets and results
 
-The released configuration's figures come from one
-`make signoff-one SIGNOFF_FLAGS=--record` of commit ef88df7 in a clean
-checkout (run `signoff_release_clean_1_5_d`), and the compact
-derivative's from one `make signoff SIGNOFF_FLAGS=--record` of commit
-1c77689 in a clean checkout (run `signoff_release_clean_1_5_c`), whose
-released sign-offs failed because sign-off extracts the final database
-itself (`runs/wire_order_1_5.rst`). The derivative's final databases,
-DEF, netlists and SPEF built by ef88df7 are equal byte for byte to run
-`c`'s (`runs/signoff_release_clean.rst`). Slacks are sign-off's own.
-`scripts/readme_table.py` wrote the table from the two runs' reports.
+The figures come from one `make signoff SIGNOFF_FLAGS=--record` of the
+release commit d086b59 in a clean checkout (run
+`signoff_release_clean_1_5_e`, `runs/signoff_release_clean.rst`), in
+which all eight sign-offs and every own check passed. Slacks are
+sign-off's own. `scripts/readme_table.py` wrote the table from the run's
+reports.
 
 | target | limit | released base, 8.51 ns | released base, 8.0 ns | released ECO, 8.51 ns | released ECO, 8.0 ns | compact base, 8.51 ns | compact base, 8.0 ns | compact ECO, 8.51 ns | compact ECO, 8.0 ns |
 |---|---|---|---|---|---|---|---|---|---|
@@ -122,16 +118,10 @@ Nothing stands in `signoff/pending`. What remains open or weak:
     as built, and its spare flop `spare_reserve_23_q_0` is an
     `sg13g2_sdfrbpq_2`, which the ECO does not count as a spare flop.
   - Clock skew is 0.555 ns of the 0.6 ns limit in the released base of
-    run `signoff_release_clean_1_5_d` (release 1.4: 0.493 ns).
+    run `signoff_release_clean_1_5_e` (release 1.4: 0.493 ns).
   - The clock balance stage, the hold cells at SRAM inputs and the
     `sg13g2_buf_4` reset trees of release 1.4 are unchanged in the flow,
     and their counts were not measured again on the new layouts.
-- Release run: the figures of release 1.5 come from two clean runs of two
-  commits, the released configuration's from ef88df7 and the compact
-  derivative's from 1c77689, with the derivative's final databases, DEF,
-  netlists and SPEF shown equal byte for byte at ef88df7. No single
-  `make signoff` of the release commit was run, for want of time in the
-  session.
 - Both configurations:
   - The loop's register-to-register slack is read from the flow's report
     on the same extraction. Sign-off keeps only the worst path into each
@@ -210,22 +200,22 @@ make signoff       # both configurations and both revisions from a clean
 Each target takes `VARIANT=compact` for the compact derivative, which
 builds in `build/fmtrig_compact` and `build/eco_layout_compact`. CI runs
 everything for both configurations: in 13 minutes 52 seconds on a clean
-clone of 762ee8e, and in 32 minutes 10 seconds on a clean clone of
-ef88df7 while two layout runs went on beside it. Nothing had to be left
-out. The bank rule proofs run under a time limit of 150 seconds of wall
-clock each, so a heavily loaded machine can time them out: a CI run of
-12f7df6 at `nice -n 10` beside four sign-offs failed when the proof of
-the broken bank map copy timed out before its counterexample, which the
-same proof then reached in 45 seconds at normal priority.
+clone of 762ee8e on the idle machine, in 32 minutes 10 seconds on a clean
+clone of ef88df7 beside two layout runs, and in 14 minutes 51 seconds on a
+clean clone of f6fa834 beside the layout runs of a `make signoff`.
+Nothing had to be left out. The bank rule proofs run under a time limit
+of 150 seconds of wall clock each, so a heavily loaded machine can time
+them out: a CI run of 12f7df6 at `nice -n 10` beside four sign-offs
+failed when the proof of the broken bank map copy timed out before its
+counterexample, which the same proof then reached in 45 seconds at normal
+priority.
 
 `build/` may be a link to a cache folder. Every stage reruns when the
 content of its inputs changes, and every stage runs at a pinned thread
 count, so a rebuild repeats the layout. For release 1.0 the base flow took
 22 minutes from a clean checkout. The whole `make signoff` from a clean
 checkout took 96 minutes for release 1.2, 149 minutes for release 1.3
-with four sign-offs, and 115 minutes for release 1.4. For release 1.5,
-run `signoff_release_clean_1_5_c` reached both GDS files in 56 minutes
-and ended after 185 minutes (its released ECO sign-offs stopped), and run
-`signoff_release_clean_1_5_d`, the released configuration alone beside
-it, took 135 minutes (`runs/signoff_release_clean.rst`).
+with four sign-offs, 115 minutes for release 1.4, and 168 minutes for
+release 1.5 with eight (run `signoff_release_clean_1_5_e`), which
+reached both GDS files in 36 minutes.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
